@@ -1,0 +1,227 @@
+=============
+Design review
+=============
+
+Before design work the plan was reviewed against the statement of work alone.
+The review worked concrete cases through the plan, recomputed its budgets, and
+kept only faults that a failing case shows. The plan was then fixed, and
+Plumbago-FJC plan and Plumbago-FJC interface give the result. A second round
+covered the arithmetic formats and the floorplan grid after they were fixed
+in detail.
+
+Each finding names the test or run that covers it. Testbench runs are given by
+their plusarg (``+test=NAME``). A covering test or run that does not exist yet
+is marked planned.
+
+First round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - Block b reaches C at e2. A wrap register in tile 0 loaded from A's
+       output at e1 holds block b, not b + 1, so sample 47 interpolates with
+       its own block's samples. One in tile 15 loaded from C's output holds
+       b - 2.
+     - serious
+     - Tile 0's wrap register loads from the ``adc_data`` pins, tile 15's from
+       B's output.
+     - ``workload`` (samples 0, 1, 46 and 47 with k = 0 and k = -1 in every
+       block), ``vectors``
+     - planned
+   * - DR-2
+     - Two configuration writes toggle the request 0, 1, 0. A core reset alone
+       clears the core's copy and sees no edge afterwards, so the core runs
+       with the jitter off while CTRL reads 1. An APB reset alone gives the
+       mirror case, and a reset while an event toggle is 1 sets a false flag.
+     - serious
+     - Each domain's reset state crosses as a level. After either reset the
+       APB side resends its configuration, and BUSY reads 1 until the core
+       has it.
+     - ``core_reset`` and ``apb_reset``, after an odd and an even number of
+       writes
+     - planned
+   * - DR-3
+     - ``clk`` runs 14.75 times faster than ``pclk``. Two strobes two core
+       cycles apart toggle an event bit 0, 1, 0 within one ``pclk`` period,
+       and STATUS misses them about 86% of the time. Saturation in two
+       consecutive cycles cancels the same way.
+     - serious
+     - Set-only flags in the core, passed to ``pclk`` as levels. A write of
+       one clears through a handshake that the core acknowledges.
+     - ``strobe`` (strobes 1 to 14 cycles apart), ``saturation`` (1, 2 and 3
+       cycles)
+     - planned
+   * - DR-4
+     - ``scan_en`` sent to the tiles through a register: after a shift,
+       ``scan_en`` falls for one capture pulse, but the tiles still see 1 and
+       shift again, so every tile response is wrong. Under full scan the
+       register shifts pattern bits itself.
+     - serious
+     - ``scan_en`` and ``test_mode`` reach the tiles as unregistered buffered
+       nets, and ``scan_en`` is timed in ``shift``.
+     - Scan shift simulation with load, one capture pulse and unload through
+       every chain
+     - planned
+   * - DR-5
+     - Top tree balanced to the tile pins, with the tile's 150 ps of insertion
+       left as skew. A south tile's output path (J register, buffer, north
+       tile's feedthrough, port buffer) reaches about 490 ps after the mean
+       against 353 ps. At FF the delay-bus, valid and reset paths from the top
+       miss hold by about 30 ps.
+     - serious
+     - The top's flops and the macros' ``rclk`` are balanced to the tiles'
+       flops. The J registers sit at the north edge, and the feedthrough and
+       port buffers are LVT.
+     - Flat timing across the hierarchy at SS and FF in both modes, with the
+       output and top-to-tile paths reported by name
+     - planned
+   * - DR-6
+     - One Horner step per stage: eight partial products and the addend need
+       four 3:2 levels and a 20-bit add, about 673 ps in LVT at SS before
+       wires against about 624 ps available. All-SLVT multipliers would make
+       39% of a tile's cells SLVT.
+     - serious
+     - Two stages for each step. Latency becomes 13 of the 14 allowed.
+     - Placed timing at SS, SLVT count
+     - planned
+   * - DR-7
+     - SEQ_LEN = 2 and one idle cycle between valid blocks 9 and 10. A pointer
+       that advances every cycle gives block 10 row 1, where a count of valid
+       blocks gives row 0. A pointer that follows the valid would need it nine
+       cycles early, which costs at least 18 cycles of latency.
+     - serious
+     - The sequence is indexed by time, since the jitter belongs to the sample
+       clock, which runs through a gap. The system strobes again after a gap,
+       and taps beside a gap take zero (DR-10).
+     - ``gaps``
+     - planned
+   * - DR-8
+     - SEQ_LEN = 127. CTRL is written, then SEQ_LEN = 64 20 ns later. The wrap
+       falls on the ``pclk`` edge that updates SEQ_LEN, and the core takes a
+       mixture of old and new bits.
+     - minor
+     - One transfer carries both registers from a holding register that loads
+       only while idle. A write while busy is sent afterwards, and the last
+       write wins.
+     - ``apb`` (writes at every offset within one ``pclk`` period),
+       ``strobe`` (strobe against a change)
+     - planned
+   * - DR-9
+     - ``presetn`` rises just before a ``pclk`` edge and the master starts a
+       write. ``apb_pready`` is 1 while the synchronized reset still holds the
+       registers, and the write is lost.
+     - minor
+     - ``apb_pready`` is 0 while the synchronized reset is asserted.
+     - ``apb_reset`` (an access during reset and in the first cycle after)
+     - planned
+   * - DR-10
+     - The first valid block after reset takes samples 0 and 1 of its
+       predecessor from a reset cycle, so a four-state simulation shows X on
+       ``out_data`` with ``out_valid`` high. Delays formed from an unreset
+       delay word make SAT_SEEN unknown.
+     - minor
+     - Taps from a slot without a valid block take zero at D. The delay word
+       register resets to zero, and saturation is flagged only once a word has
+       been received since reset.
+     - Four-state reset simulation with X on the bus in idle cycles,
+       ``gaps``, ``saturation``
+     - planned
+   * - DR-11
+     - S = 2: a row holds 32 entries, and 128 rows hold 4,096 samples against
+       the 6,144 required.
+     - minor
+     - S is fixed at 3. S = 4 would need 64 entries a cycle, more than eight
+       64-bit macros deliver.
+     - None, the plan states it
+     - not applicable
+   * - DR-12
+     - A period of 131 samples needs 6,288 entries when unrolled to a multiple
+       of 48.
+     - minor
+     - No change. The capacity of 6,144 samples is the statement of work's,
+       and whole rows keep one read per macro per cycle. The plan states that
+       such periods are not supported.
+     - ``sequence`` (1 and 128 rows, a 64-sample period unrolled to 192)
+     - planned
+   * - DR-13
+     - A valid register gated with its stage's data: after one valid block
+       followed by idle cycles, ``out_valid`` stays high and the block
+       repeats.
+     - minor
+     - The valid chain runs every cycle, and only the data registers are
+       gated.
+     - ``gaps`` (a single valid block between idle cycles)
+     - planned
+   * - DR-14
+     - Formation straight after the macro read: 240 ps for the read with the
+       10% derate leaves about 418 ps for the route, an 11-bit add, saturation
+       and setup. ``dly_word`` at 370 ps cannot also fan out to 48 adders.
+     - minor
+     - The read data is registered and the read starts a cycle earlier.
+       ``dly_word`` and ``dly_sync`` are captured at the west edge.
+     - Placed timing of the top at SS
+     - planned
+   * - DR-15
+     - A column pitch of 58 um is 1,208.33 M5 pitches and a row pitch of 61 um
+       953.125 M6 pitches, so the partner pins of most columns and of the north
+       row cannot share a track.
+     - minor
+     - Tile origins on a common grid of the track pitches (superseded by
+       DR-18).
+     - Pin alignment count
+     - planned
+   * - DR-16
+     - The whole-die utilization counts macros and tiles (about 81%), while
+       the top's cells over all free area give about 20%. A region 46 um wide
+       holds only 1,570 to 1,800 um2 of cells at 62%, against about 1,700 um2
+       needed before growth.
+     - minor
+     - 62% is defined as the top's cells over the top region's free area,
+       less macros and halos, and measured by a project script. The region is
+       widened to 55.296 um.
+     - Floorplan check (utilization)
+     - planned
+
+Second round
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 16 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-17
+     - The binary points of the Horner states and of the output were not
+       fixed. With 12-bit states in the natural Q9.3 format, the worked example
+       (taps -128, -128, 127, -128 and mu = 128) reaches h2 = 286.75 samples,
+       which wraps. Taking the output at the state's LSB gives 61 where the
+       input's LSB gives 15.
+     - serious
+     - States in Q10.2, output at the input's LSB with two bits of headroom,
+       rounded half up. The bounds were found by exhaustive evaluation.
+     - ``saturation`` (worked example), ``vectors``
+     - planned
+   * - DR-18
+     - Origins on a 0.192 um grid line up the tracks only. A row pitch of
+       61.056 um is 2,261.33 fins (27 nm) and a column pitch of 58.176 um is
+       1,077.33 gates (54 nm), so the tile's cells would sit off the fin and
+       gate grids.
+     - serious
+     - Tile origins on a 1.728 um grid, common to fins, gates and the M4 to M7
+       tracks. Pitches of 58.752 and 62.208 um for the planning tile.
+     - Floorplan check (channels and origin grid), pin alignment count
+     - planned

@@ -1,0 +1,136 @@
+=========================
+Plumbago-FJC integration
+=========================
+
+``fjc_top`` is a hard macro for one polarization, so the chip places two. It
+takes the 768-bit ADC bus of the deskew block on its south edge and drives the
+960-bit result bus to the equalizer from its north edge. The delay word, the
+strobe and APB enter on the west edge. These notes cover what chip integration
+needs beyond the port list and register map in Plumbago-FJC interface.
+
+Clocks
+======
+
+- ``clk`` runs at 1.475 GHz and ``pclk`` at up to 100 MHz, with no phase
+  relation between them. Neither may stop while its domain is being reset.
+- The macro's tree is balanced so that every flop, the table macros and the
+  tiles' flops share one arrival. The insertion from the ``clk`` pin is at
+  most 650 ps at both levels. The measured figure at SS and FF comes with the
+  Liberty views, and the chip's tree balances the deskew block and the
+  equalizer against it.
+- Port budgets count from that mean arrival, as Plumbago-FJC interface,
+  section Ports, gives them.
+- In scan shift both clocks run at 100 MHz and are driven in phase by the
+  tester. No chain mixes the two clocks.
+
+Resets
+======
+
+Both resets are active low, may be asserted at any time and must stay low for
+the minimum length in Plumbago-FJC interface, section Resets, with both clocks
+running. The macro synchronizes the release
+itself. A reset of one domain leaves the other running, and the table keeps
+its contents through both.
+
+We expect this bring-up order:
+
+#. Hold ``rst_n`` and ``presetn`` low for that length with both clocks
+   running, then release them in either order.
+#. Keep ``adc_valid``, ``dly_valid`` and ``dly_sync`` low for the first two
+   ``clk`` edges after ``rst_n`` rises, since the macro ignores them there.
+#. Load the table and the configuration, and start the sequence, as below.
+
+After a reset of the core alone, the macro resends the configuration that APB
+holds, and STATUS.BUSY reads 1 until the core has it. The row of the sequence
+is then unknown, so the system must strobe again once BUSY reads 0. After a
+reset of the APB side alone, the configuration returns to its reset values,
+which turn the jitter off at the next pass, and software must write it again.
+
+Loading the table and starting the sequence
+===========================================
+
+#. Write 0 to TBL_INDEX, then write the entries to TBL_DATA in order. The index
+   advances by itself, so a sequence of L samples takes L writes after one
+   index write. Element j goes to row j div 48, entry j mod 48.
+#. A measured sequence of period P is unrolled to L, the least common multiple
+   of P and 48, which must not exceed 6,144. A 64-sample period, for example,
+   is written three times over, 192 entries in 4 rows.
+#. Write L/48 - 1 to SEQ_LEN and 1 to CTRL, and poll STATUS until BUSY
+   reads 0.
+#. Assert ``dly_sync`` for one cycle, SYNC_LEAD cycles before the block whose
+   sample 0 is element 0 of the sequence. The sequence then repeats every
+   L/48 cycles, valid or not, until the next strobe.
+#. A delay word applies DLY_LEAD cycles after it is sampled with
+   ``dly_valid``.
+
+The sequence is indexed by time. After a gap in ``adc_valid``, or any other
+loss of alignment, the system strobes again. A table entry may be rewritten
+while the sequence runs. A read of the row being written then sees the old or
+the new value of that entry.
+
+Power
+=====
+
+- The supply pins are on M9, part of an M8 and M9 mesh. The chip's grid must
+  connect to M9 across the whole macro, and not along its edges only.
+- The macro uses the whole static IR drop of 2% on each rail: 1.5% in the top
+  and 0.5% in the tiles. The chip's own drop to the M9 pins comes on top of
+  it.
+- The figures assume 2 mW for each of the eight table macros. The power of the
+  logic comes from the sustained workload of the testbench.
+- Signals are routed on M1 to M7. M8 and M9 above the macro carry power only.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Pins
+   * - South
+     - ``adc_valid``, near the west end, and ``adc_data``. The bits for
+       column c's two tiles lie under column c, so the order follows the
+       folded rows: samples 3c to 3c + 2 and 45 - 3c to 47 - 3c together.
+   * - North
+     - ``out_data``, with the same folding above each column, and
+       ``out_valid`` above column 0
+   * - West
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``dly_*``, ``apb_*``,
+       ``scan_en``, ``test_mode``, ``scan_in``
+   * - East
+     - ``scan_out``
+
+North and south pins are on M5, and west and east pins on M4 or M6. The pin
+order files that the layout scripts write give every pin's position, and the
+deskew block and equalizer should follow them to keep the bus short.
+
+Hand-off views
+==============
+
+The Makefile builds these views of ``fjc_top`` and ``fjc_tile`` from a clean
+checkout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - Merged layout, with the tiles and the table macros
+   * - LEF
+     - Abstract with pins, blockages and the M9 supply pins
+   * - Liberty
+     - Timing at SS (0.63 V, 100 C) and at FF
+   * - Netlist
+     - Final Verilog netlist with scan inserted
+   * - SPEF
+     - Extracted parasitics
+   * - SDC
+     - Constraints for the functional and shift modes
+
+The timing through the table macros rests on their typical-only view, so
+every figure that passes through them is an estimate. The README gives the
+state of sign-off.
