@@ -28,49 +28,60 @@ module fjc_horner_step
   localparam logic [WIDTH-1:0] SIGN_CONSTANT = WIDTH'((64'd1 << WIDTH) - (64'd1 << (TOP + MU_BITS)));
 
   // CARRY-SAVE TREE
-  // Nine rows reduce to two in four levels of full adders. With occupancy set,
-  // the same tree tells which columns can hold a one at all.
-  function automatic logic [1:0][WIDTH-1:0] compress(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b, logic [WIDTH-1:0] c,
-                                                     logic occupancy);
+  // Nine rows reduce to two in four levels of full adders.
+  function automatic logic [1:0][WIDTH-1:0] compress(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b, logic [WIDTH-1:0] c);
     logic [WIDTH-1:0] sum;
     logic [WIDTH-1:0] carry;
-    sum = occupancy ? (a | b | c) : (a ^ b ^ c);
+    sum = a ^ b ^ c;
     carry = (a & b) | (a & c) | (b & c);
     return {carry << 1, sum};
   endfunction
 
-  function automatic logic [1:0][WIDTH-1:0] reduce(logic [ROWS-1:0][WIDTH-1:0] rows, logic occupancy);
+  function automatic logic [1:0][WIDTH-1:0] reduce(logic [ROWS-1:0][WIDTH-1:0] rows);
     logic [5:0][WIDTH-1:0] level_1;
     logic [3:0][WIDTH-1:0] level_2;
     logic [2:0][WIDTH-1:0] level_3;
-    level_1[1:0] = compress(rows[0], rows[1], rows[2], occupancy);
-    level_1[3:2] = compress(rows[3], rows[4], rows[5], occupancy);
-    level_1[5:4] = compress(rows[6], rows[7], rows[8], occupancy);
-    level_2[1:0] = compress(level_1[0], level_1[1], level_1[2], occupancy);
-    level_2[3:2] = compress(level_1[3], level_1[4], level_1[5], occupancy);
-    level_3[1:0] = compress(level_2[0], level_2[1], level_2[2], occupancy);
+    level_1[1:0] = compress(rows[0], rows[1], rows[2]);
+    level_1[3:2] = compress(rows[3], rows[4], rows[5]);
+    level_1[5:4] = compress(rows[6], rows[7], rows[8]);
+    level_2[1:0] = compress(level_1[0], level_1[1], level_1[2]);
+    level_2[3:2] = compress(level_1[3], level_1[4], level_1[5]);
+    level_3[1:0] = compress(level_2[0], level_2[1], level_2[2]);
     level_3[2] = level_2[3];
-    return compress(level_3[0], level_3[1], level_3[2], occupancy);
+    return compress(level_3[0], level_3[1], level_3[2]);
   endfunction
 
   // KEPT COLUMNS
   // Below the lowest column that can receive a carry the two rows never
-  // produce one, so those columns are not stored.
-  function automatic logic [ROWS-1:0][WIDTH-1:0] row_occupancy();
+  // produce one, so those columns are not stored. The search follows the tree
+  // above on masks of the columns that can hold a one.
+  function automatic logic [1:0][WIDTH-1:0] occupy(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b, logic [WIDTH-1:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a | b | c};
+  endfunction
+
+  function automatic int lowest_carry();
     logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [5:0][WIDTH-1:0]      level_1;
+    logic [3:0][WIDTH-1:0]      level_2;
+    logic [2:0][WIDTH-1:0]      level_3;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0][WIDTH-1:0]      level_4;   // only the carry row is searched
+    /* verilator lint_on UNUSEDSIGNAL */
     for (int j = 0; j < MU_BITS; j++) begin
       rows[j] = WIDTH'(((64'd1 << STATE_IN_BITS) - 1) << j);
     end
     rows[0] = rows[0] | WIDTH'(64'd1 << (TOP + 1)) | SIGN_CONSTANT;
     rows[MU_BITS] = WIDTH'(((64'd1 << WIDTH) - 1) & ~((64'd1 << ADDEND_LOW) - 1));
-    return rows;
-  endfunction
-
-  function automatic int lowest_carry();
-    logic [1:0][WIDTH-1:0] reach;
-    reach = reduce(row_occupancy(), 1'b1);
+    level_1[1:0] = occupy(rows[0], rows[1], rows[2]);
+    level_1[3:2] = occupy(rows[3], rows[4], rows[5]);
+    level_1[5:4] = occupy(rows[6], rows[7], rows[8]);
+    level_2[1:0] = occupy(level_1[0], level_1[1], level_1[2]);
+    level_2[3:2] = occupy(level_1[3], level_1[4], level_1[5]);
+    level_3[1:0] = occupy(level_2[0], level_2[1], level_2[2]);
+    level_3[2] = level_2[3];
+    level_4 = occupy(level_3[0], level_3[1], level_3[2]);
     for (int column = 0; column < WIDTH; column++) begin
-      if (reach[1][column])
+      if (level_4[1][column])
         return column;
     end
     return WIDTH;
@@ -103,7 +114,7 @@ module fjc_horner_step
   logic [WIDTH-1:LOW]    partial_sum;
   logic [WIDTH-1:LOW]    partial_carry;
 
-  assign reduced = reduce(rows, 1'b0);
+  assign reduced = reduce(rows);
 
   always_ff @(posedge clk_product) begin
     partial_sum <= (WIDTH-LOW)'(reduced[0] >> LOW);

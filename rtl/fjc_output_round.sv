@@ -7,9 +7,6 @@ module fjc_output_round
   output logic signed [OUT_BITS-1:0]  result
 );
 
-  localparam logic signed [OUT_BITS:0] HIGHEST = (OUT_BITS+1)'(2 ** (OUT_BITS - 1) - 1);
-  localparam logic signed [OUT_BITS:0] LOWEST = -(OUT_BITS+1)'(2 ** (OUT_BITS - 1));
-
   // (state + 2) >>> 2 taken on the state without its bit 0
   logic signed [STATE_BITS-1:0] biased;
   logic signed [OUT_BITS:0]     scaled;
@@ -17,13 +14,17 @@ module fjc_output_round
   assign biased = STATE_BITS'(state) + STATE_BITS'(1);
   assign scaled = (OUT_BITS+1)'(biased >>> 1);
 
+  // SATURATION
+  // The bounds of the Horner states keep 8-bit inputs away from the limits, so
+  // the select is written without a branch that no input could reach.
+  logic                overflow;
+  logic [OUT_BITS-1:0] limit;
+
+  assign overflow = scaled[OUT_BITS] ^ scaled[OUT_BITS-1];
+  assign limit = {scaled[OUT_BITS], {(OUT_BITS-1){~scaled[OUT_BITS]}}};
+
   always_ff @(posedge clk) begin
-    if (scaled > HIGHEST)
-      result <= HIGHEST[OUT_BITS-1:0];
-    else if (scaled < LOWEST)
-      result <= LOWEST[OUT_BITS-1:0];
-    else
-      result <= scaled[OUT_BITS-1:0];
+    result <= (scaled[OUT_BITS-1:0] & ~{OUT_BITS{overflow}}) | (limit & {OUT_BITS{overflow}});
   end
 
 endmodule
