@@ -1,0 +1,53 @@
+source [file dirname [info script]]/setup.tcl
+set results $::env(RESULTS_DIR)
+
+read_db $results/2_floorplan.odb
+
+# TAPS
+# A tap every 25 um in each row, staggered between rows, keeps every cell well inside the
+# kit's 30 um to a tap of its well. The same cell closes the ends of the rows.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# GRID
+# Rails on M1 and M2 under every row, vertical M5 straps and horizontal M6 straps, both in
+# pairs every 5.4 um (20 rows). The M6 straps are the supply pins, which the top's M7 straps
+# cross. The first pair sits 2.7 um in from each edge, clear of the signal pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+pdngen
+
+# pdngen drops a few VSS vias at the outermost rails (PDN-0195). Both nets must still be in one
+# piece, or the stage fails here.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORT
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set taps 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} { incr taps }
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set report [open $results/3_pdn.txt w]
+puts $report [format "taps %d, cells and taps %.1f um2 over a core of %.1f um2 (%.1f%%, before the scan swap)" \
+  $taps $area $core_area [expr {100.0 * $area / $core_area}]]
+close $report
+
+write_db $results/3_pdn.odb
