@@ -46,13 +46,13 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=gaps",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=both_resets",
+      "+test=both_resets +verilator+rand+reset+2",
       "+test=strobe",
       "+test=sequence",
       "+test=saturation",
