@@ -93,14 +93,19 @@ module fjc_apb_regs
   // ACCESS PHASE OUTPUTS
   // Read data and the error are taken at the end of the setup phase and have
   // no reset, so that a transfer whose setup phase ends on the release edge
-  // still completes correctly.
+  // still completes correctly. They hold while the access phase waits.
   logic [31:0] read_value;
   logic        error_q;
   logic [31:0] read_q;
+  logic        waiting;
+
+  assign waiting = access & ~apb_pready;
 
   always_ff @(posedge pclk) begin
-    error_q <= setup & (~mapped | index_invalid);
-    read_q <= (setup & ~apb_pwrite) ? read_value : '0;
+    if (!waiting) begin
+      error_q <= setup & (~mapped | index_invalid);
+      read_q <= (setup & ~apb_pwrite) ? read_value : '0;
+    end
   end
 
   assign apb_prdata = read_q;
