@@ -1,0 +1,223 @@
+source [file dirname [info script]]/setup.tcl
+set results $::env(RESULTS_DIR)
+
+read_verilog $results/1_synth.v
+link_design fjc_top
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc microns {value} { expr {double($value) / [[ord::get_db_block] getDefUnits]} }
+proc master_area {master} { expr {[microns [$master getWidth]] * [microns [$master getHeight]]} }
+
+# Tile origins lie on a 1.728 um grid, the least common multiple of the fin
+# (0.027), gate (0.054) and M4 to M7 track (0.192) pitches, so that the tiles'
+# pins fall on the top's tracks.
+set grid 1.728
+proc on_grid {value} { expr {ceil($value / $::grid - 1e-6) * $::grid} }
+proc on_step {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+
+# TILE ARRAY
+# Channels of at least 4 um between columns and 6 um between the rows, where
+# the clock trunk runs, and both within the specification's 10 um.
+set tile_master [$db findMaster fjc_tile]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set column_pitch [on_grid [expr {$tile_width + 4.0}]]
+set row_pitch [on_grid [expr {$tile_height + 6.0}]]
+set column_channel [expr {$column_pitch - $tile_width}]
+set central_channel [expr {$row_pitch - $tile_height}]
+if {$column_channel > 10.0 || $central_channel > 10.0} {
+  error [format "channels of %.3f and %.3f um exceed 10 um" $column_channel $central_channel]
+}
+
+# Strips along the south, north and east edges hold the port buffers.
+set edge_strip [expr {2 * $grid}]
+set south_y $edge_strip
+set north_y [expr {$edge_strip + $row_pitch}]
+set die_height [on_step [expr {2 * $edge_strip + $row_pitch + $tile_height}] 0.270]
+
+# TABLE MACROS
+# Each row holds two facing pairs, and each pair shares one pin channel. The
+# pinless backs of the pairs stand close together. The rows are flush with the
+# die's edge, so that no short rows are left outside them.
+set macro_master [$db findMaster fakeregfile_128x64]
+set macro_width [microns [$macro_master getWidth]]
+set macro_height [microns [$macro_master getHeight]]
+set halo 0.54
+set pin_channel 4.536
+set back_gap 0.432
+
+set macro_x [list 0.0]
+lappend macro_x [on_step [expr {[lindex $macro_x end] + $macro_width + $pin_channel}] 0.054]
+lappend macro_x [on_step [expr {[lindex $macro_x end] + $macro_width + $back_gap}] 0.054]
+lappend macro_x [on_step [expr {[lindex $macro_x end] + $macro_width + $pin_channel}] 0.054]
+set macro_row_width [expr {[lindex $macro_x end] + $macro_width}]
+
+# TOP REGION
+# The region west of column 0 is sized so that the top's cells, each flop as
+# its scan twin, fill 62 % of what the macros and halos leave free in it. The
+# macro row and its halo set a lower bound.
+set cell_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
+  }
+}
+set utilization 0.62
+set macro_keepout [expr {8 * ($macro_width + 2 * $halo) * ($macro_height + $halo)}]
+set width_for_cells [expr {(($cell_area + $scan_growth) / $utilization + $macro_keepout) / $die_height + $halo}]
+set width_for_macros [expr {$macro_row_width + 2 * $halo}]
+set region_width [on_grid [expr {max($width_for_cells, $width_for_macros)}]]
+
+# DIE
+set die_width [on_step [expr {$region_width + 7 * $column_pitch + $tile_width + $edge_strip}] 0.054]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+
+# PLACE TILES
+# Column c holds tile c in the south row and tile 15 - c above it, all R0.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fjc_tile"} continue
+  regexp {([0-9]+)$} [$inst getName] -> index
+  set index [scan $index %d]
+  set column [expr {$index < 8 ? $index : 15 - $index}]
+  set y [expr {$index < 8 ? $south_y : $north_y}]
+  set x [expr {$region_width + $column * $column_pitch}]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# PLACE MACROS
+# Macro m holds the entries of tiles 2m and 2m + 1, so macros 0 to 3 stand in
+# the south row and 4 to 7 in the north row. The even macro of a pair is
+# mirrored, so that its pins face those of its odd partner. The north row
+# stands on the M4 pitch, so that the macros' pins meet tracks.
+set north_macro_y [expr {floor(($die_height - $macro_height) / 0.048) * 0.048}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  regexp {u_ram_([0-9]+)} [$inst getName] -> index
+  set x [lindex $macro_x [expr {$index % 4}]]
+  set y [expr {$index < 4 ? 0.0 : $north_macro_y}]
+  $inst setOrient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set margin [expr {round($halo * $dbu)}]
+  odb::dbBox_create $inst $margin $margin $margin $margin
+}
+
+# PINS
+# A port that meets a tile pin stands straight below, above or beside it, on
+# its layer and track, so that its wire runs straight.
+proc tile_pin {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fjc_tile"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_layer {iterm} {
+  set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+  [[lindex [$mpin getGeometry] 0] getTechLayer] getName
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# South and north edges: the ADC bus under the column whose tiles take it, the
+# output bus over the column that drives it.
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![regexp {^(adc|out)_} $port -> side]} continue
+  set iterm [tile_pin $port]
+  if {$iterm eq ""} continue
+  set x [lindex [pin_centre $iterm] 0]
+  set y [expr {$side eq "adc" ? 0.0 : $die_height}]
+  place_pin -pin_name $port -layer [pin_layer $iterm] -location [list $x $y] -force_to_die_boundary
+}
+
+# The ADC valid is taken by a register of the top, so it enters between the
+# macro row and column 0.
+set valid_x [expr {($macro_row_width + $region_width) / 2}]
+place_pin -pin_name adc_valid -layer M5 -location [list $valid_x 0.0] -force_to_die_boundary
+
+# East edge: each tile chain leaves level with its last tile's scan output,
+# and the top's own chains beside the central channel.
+set clock_y [expr {$south_y + $tile_height + $central_channel / 2}]
+set spare_y $clock_y
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match scan_out* $port]} continue
+  set iterm [tile_pin $port]
+  if {$iterm ne ""} {
+    set layer [pin_layer $iterm]
+    set y [lindex [pin_centre $iterm] 1]
+  } else {
+    set layer M4
+    set y $spare_y
+    set spare_y [expr {$spare_y + 0.288}]
+  }
+  place_pin -pin_name $port -layer $layer -location [list $die_width $y] -force_to_die_boundary
+}
+
+# West edge, between the macro rows. The clock enters level with the central
+# channel, where its trunk runs east. APB and its clock lie below it, the core
+# reset, the delay word and the test inputs above.
+proc bus_ports {names} {
+  set ports {}
+  foreach name $names {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[regexp "^${name}(\\\[\\d+\\\])?$" [$bterm getName]]} { lappend ports [$bterm getName] }
+    }
+  }
+  return $ports
+}
+
+proc place_west {ports start step} {
+  set y $start
+  foreach port $ports {
+    set track [expr {round(($y - 0.012) / 0.048) * 0.048 + 0.012}]
+    place_pin -pin_name $port -layer M4 -location [list 0.0 $track] -force_to_die_boundary
+    set y [expr {$y + $step}]
+  }
+}
+
+set west_pitch 0.288
+set below [bus_ports {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pslverr apb_pready apb_prdata}]
+set above [bus_ports {rst_n dly_valid dly_sync dly_word scan_en test_mode scan_in}]
+place_pin -pin_name clk -layer M4 -location [list 0.0 $clock_y] -force_to_die_boundary
+place_west $below [expr {$clock_y - $west_pitch}] [expr {-$west_pitch}]
+place_west $above [expr {$clock_y + $west_pitch}] $west_pitch
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no place in the pin plan"
+  }
+}
+
+# REPORT
+set report [open $results/2_floorplan.txt w]
+puts $report [format "top cells %.1f um2, scan twins %+.1f um2" $cell_area $scan_growth]
+puts $report [format "region width %.3f um: %.3f for the cells at %.0f%%, %.3f for the macro row" \
+  $region_width $width_for_cells [expr {100 * $utilization}] $width_for_macros]
+puts $report [format "tile %.3f x %.3f um, column pitch %.3f um, row pitch %.3f um" \
+  $tile_width $tile_height $column_pitch $row_pitch]
+puts $report [format "channels %.3f um between columns, %.3f um between rows" $column_channel $central_channel]
+puts $report [format "die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+close $report
+
+write_db $results/2_floorplan.odb

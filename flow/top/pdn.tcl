@@ -1,0 +1,73 @@
+source [file dirname [info script]]/setup.tcl
+set results $::env(RESULTS_DIR)
+
+read_db $results/2_floorplan.odb
+
+# ROWS AND TAPS
+# Rows are cut around the tiles and macros with their halo. A tap every 25 um,
+# and one at each end of every row piece, keeps the cells of the short rows in
+# the channels within the kit's 30 um of a tap.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 0.54 -halo_width_y 0.54
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRAP PITCHES
+# Six M7 pairs repeat exactly over each tile column, so every tile meets the
+# same straps. M8 and M9 carry power alone.
+set block [ord::get_db_block]
+set columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fjc_tile"} { lappend columns [[$inst getBBox] xMin] }
+}
+set columns [lsort -integer -unique $columns]
+set column_pitch [expr {double([lindex $columns 1] - [lindex $columns 0]) / [$block getDefUnits]}]
+set m7_pitch [expr {$column_pitch / 6}]
+set mesh_pitch 10.8
+
+# CORE GRID
+# The rails of the top's rows drop straight onto the M7 straps, which leaves
+# M3 to M6 to the signals.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $m7_pitch -offset 1.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Default M8 to M9 arrays fail the wire checks of the GDS, so the cuts are spread.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# The M7 straps land on the tiles' M6 supply pins. Default V6 arrays stand
+# 34 nm apart against the 45 nm that the rules ask, so the cuts are spread.
+define_pdn_grid -name tiles -macro -cells fjc_tile -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+
+# TABLE MACROS
+# The macros' M4 supply bars join the M7 straps through stacked vias.
+define_pdn_grid -name table -macro -cells fakeregfile_128x64 -voltage_domains CORE
+add_pdn_connect -grid table -layers {M4 M7} -cut_pitch 0.078
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORT
+set taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { incr taps }
+}
+set report [open $results/3_pdn.txt w]
+puts $report [format "taps %d, M7 strap pitch %.3f um, M8 and M9 pitch %.3f um" $taps $m7_pitch $mesh_pitch]
+close $report
+
+write_db $results/3_pdn.odb
