@@ -1,0 +1,97 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+
+python=${PYTHON:-python3}
+cases=tests/cases/checks
+tile_lefs=(--lef $cases/tile_aligned.lef --lef $cases/fixture_ram.lef)
+failed=0
+total=0
+
+# Runs one check and wants its exit code and every listed line of its output.
+#   expect NAME CODE LINE... -- COMMAND...
+expect() {
+    local name=$1 code=$2
+    shift 2
+    local lines=()
+    while [ "$1" != "--" ]; do
+        lines+=("$1")
+        shift
+    done
+    shift
+    local output status missing=""
+    output=$("$python" "$@" 2>&1)
+    status=$?
+    for line in "${lines[@]}"; do
+        grep -qxF -- "$line" <<<"$output" || missing="$missing [$line]"
+    done
+    total=$((total + 1))
+    if [ "$status" -eq "$code" ] && [ -z "$missing" ]; then
+        printf 'ok      %-40s exit %d\n' "$name" "$status"
+    else
+        failed=$((failed + 1))
+        printf 'FAILED  %-40s exit %d, %d wanted%s\n' "$name" "$status" "$code" "${missing:+, missing$missing}"
+        sed 's/^/        /' <<<"$output"
+    fi
+}
+
+# PIN ALIGNMENT
+expect pin_alignment/lef_aligned 0 "FIGURE misaligned_pins 0" -- \
+    scripts/check_pin_alignment.py --lef $cases/tile_aligned.lef --column-pitch 6.912 --row-pitch 6.912 \
+    --tracks-def $cases/tile_good.def
+expect pin_alignment/lef_misaligned 1 "FIGURE misaligned_pins 3" -- \
+    scripts/check_pin_alignment.py --lef $cases/tile_misaligned.lef --column-pitch 6.912 --row-pitch 6.912
+expect pin_alignment/lef_pitch_off_grid 1 "FIGURE off_grid_pitches 1" -- \
+    scripts/check_pin_alignment.py --lef $cases/tile_aligned.lef --column-pitch 6.900 --row-pitch 6.912
+expect pin_alignment/top_good 0 "FIGURE misaligned_pins 0" "FIGURE unjoined_pairs 0" "FIGURE pairs_through_repeaters 1" -- \
+    scripts/check_pin_alignment.py --def $cases/top_good.def "${tile_lefs[@]}"
+expect pin_alignment/top_bad 1 "FIGURE misaligned_pins 12" "FIGURE unjoined_pairs 1" \
+    "FIGURE unplanned_connections 1" -- \
+    scripts/check_pin_alignment.py --def $cases/top_bad.def "${tile_lefs[@]}"
+expect pin_alignment/missing_def 2 -- \
+    scripts/check_pin_alignment.py --def $cases/missing.def "${tile_lefs[@]}"
+
+# SLVT SHARE
+expect slvt/netlist_good 0 "FIGURE slvt_pct 20.00" -- scripts/check_slvt.py --netlist $cases/netlist_good.v
+expect slvt/netlist_bad 1 "FIGURE slvt_pct 60.00" -- scripts/check_slvt.py --netlist $cases/netlist_bad.v
+expect slvt/def_good 0 "FIGURE slvt_pct 11.76" -- scripts/check_slvt.py --def $cases/tile_good.def
+expect slvt/def_bad 1 "FIGURE slvt_pct 100.00" -- scripts/check_slvt.py --def $cases/tile_bad.def
+expect slvt/unreadable_def 2 -- scripts/check_slvt.py --def $cases/unreadable.def
+
+# UTILIZATION
+expect utilization/tile_good 0 "FIGURE utilization_pct 66.67" -- \
+    scripts/check_utilization.py --level tile --def $cases/tile_good.def
+expect utilization/tile_bad 1 "FIGURE utilization_pct 41.67" -- \
+    scripts/check_utilization.py --level tile --def $cases/tile_bad.def
+expect utilization/top_good 0 "FIGURE utilization_pct 61.98" -- \
+    scripts/check_utilization.py --level top --def $cases/top_good.def "${tile_lefs[@]}"
+expect utilization/top_bad 1 "FIGURE utilization_pct 43.73" -- \
+    scripts/check_utilization.py --level top --def $cases/top_bad.def "${tile_lefs[@]}"
+expect utilization/unreadable_def 2 -- \
+    scripts/check_utilization.py --level tile --def $cases/unreadable.def
+
+# CHANNELS
+expect channels/good 0 "FIGURE max_channel_um 1.782" "FIGURE off_grid_tiles 0" -- \
+    scripts/check_channels.py --def $cases/top_good.def "${tile_lefs[@]}" --columns 2
+expect channels/bad 1 "FIGURE max_channel_um 10.422" "FIGURE off_grid_tiles 3" -- \
+    scripts/check_channels.py --def $cases/top_bad.def "${tile_lefs[@]}" --columns 2
+expect channels/no_tile_lef 2 -- \
+    scripts/check_channels.py --def $cases/top_good.def --lef $cases/fixture_ram.lef --columns 2
+
+# FLOORPLAN
+expect floorplan/tile_good 0 "FIGURE floorplan_problems 0" "FIGURE scan_chains 4" -- \
+    scripts/check_floorplan.py --level tile --def $cases/tile_good.def --mid-window 0.3 --chains 4
+expect floorplan/tile_bad 1 "FIGURE pins_wrong_side 2" "FIGURE nets_above_top_layer 1" "FIGURE scan_chains 3" \
+    "FIGURE floorplan_problems 6" -- \
+    scripts/check_floorplan.py --level tile --def $cases/tile_bad.def --mid-window 0.3 --chains 4
+expect floorplan/top_good 0 "FIGURE floorplan_problems 0" -- \
+    scripts/check_floorplan.py --level top --def $cases/top_good.def "${tile_lefs[@]}" --halo 0.5 --macros 4
+expect floorplan/top_bad 1 "FIGURE pins_wrong_side 1" "FIGURE pins_wrong_layer 2" "FIGURE pins_outside_column 1" \
+    "FIGURE macros_wrong_orientation 1" "FIGURE macro_pairs_not_facing 1" "FIGURE macros_without_keepout 2" \
+    "FIGURE nets_above_top_layer 1" "FIGURE floorplan_problems 11" -- \
+    scripts/check_floorplan.py --level top --def $cases/top_bad.def "${tile_lefs[@]}" --halo 0.5 --macros 4
+expect floorplan/unreadable_def 2 -- \
+    scripts/check_floorplan.py --level tile --def $cases/unreadable.def
+
+echo "$((total - failed)) of $total check tests as expected"
+[ "$failed" -eq 0 ]
