@@ -259,6 +259,8 @@ module fjc_tb;
   int  worked_seen = 0;
   int  test_edge = -1000;
   int  test_mode_checks = 0;
+  int  hold_checks_after_reset = 0;
+  int  hold_failures = 0;
 
   // OBSERVED OUTPUTS
   logic         obs_valid;
@@ -692,6 +694,25 @@ module fjc_tb;
 
   // CORE SIDE, ONCE A CYCLE
 
+  function automatic int edges_since_reset(int c);
+    for (int b = 1; b < LOG; b++)
+      if (log_reset[(c - b) & (LOG - 1)])
+        return b;
+    return LOG;
+  endfunction
+
+  function automatic bit hold_after_reset(int c);
+    return edges_since_reset(c) <= LATENCY + 1;
+  endfunction
+
+  function automatic string hold_context(int c);
+    int since;
+    since = edges_since_reset(c);
+    if (since >= LOG)
+      return "no core reset in the last 64 edges";
+    return $sformatf("the core reset last acted %0d edges before", since);
+  endfunction
+
   // What a receiver samples at edge c: the block taken at edge c - LATENCY.
   function automatic void observe(int c);
     int  e;
@@ -699,6 +720,7 @@ module fjc_tb;
     logic [963:0] line;
     logic [959:0] previous;
     bit  quiet;
+    bit  first_reset;
 
     obs_valid = out_valid;
     obs_data = out_data;
@@ -738,13 +760,18 @@ module fjc_tb;
 
     previous = hold_data;
 
-    // out_data holds while out_valid is 0, except close to a reset or test_mode
-    quiet = 1'b1;
-    for (int b = 1; b <= LATENCY + 1; b++)
-      if (log_reset[(c - b) & (LOG - 1)] || log_test[(c - b) & (LOG - 1)])
-        quiet = 1'b0;
-    if (obs_valid === 1'b0 && hold_armed && quiet && obs_data !== hold_data)
-      mismatch("out_data changed while out_valid is 0");
+    // out_data holds while out_valid is 0
+    // A block in flight may still reach out_data at the second edge after rst_n
+    // falls, where out_valid is left open. That edge is skipped, and so is every
+    // edge after one at which test_mode held the clock gates open.
+    first_reset = log_reset[(c - 1) & (LOG - 1)] && !log_reset[(c - 2) & (LOG - 1)];
+    quiet = !first_reset && !log_test[(c - 1) & (LOG - 1)];
+    if (obs_valid === 1'b0 && hold_armed && quiet && obs_data !== hold_data) begin
+      mismatch($sformatf("out_data changed while out_valid is 0 (%0s)", hold_context(c)));
+      hold_failures++;
+    end
+    if (obs_valid === 1'b0 && hold_armed && quiet && hold_after_reset(c))
+      hold_checks_after_reset++;
     if (obs_valid === 1'b1)
       hold_armed = 1'b1;
     hold_data = obs_data;
@@ -948,7 +975,8 @@ module fjc_tb;
       core_sync1 = 1'b0;
       core_sync2 = 1'b0;
     end
-    reset_now = !core_sync2;
+    // test_mode takes rst_n past the synchronizer
+    reset_now = test_mode === 1'b1 ? !rst_n : !core_sync2;
     if (rst_n) begin
       core_sync2 = core_sync1;
       core_sync1 = 1'b1;
@@ -1536,6 +1564,8 @@ module fjc_tb;
     int settled;
     int passes;
     int transfer;
+    int watched;
+    int idle_edges;
     logic [31:0] status;
     logic [31:0] value;
     cycle_t cycle;
@@ -1645,6 +1675,35 @@ module fjc_tb;
     named_check("core reset in each cycle of a clear handshake", passes == 30 && errors == baseline, "10 offsets");
     strobe();
     core_cycles(60);
+
+    // a core reset under test_mode, where rst_n reaches the core without its synchronizer
+    baseline = errors;
+    watched = int'(MIN_RESET_NS / clk_period) - 3;
+    idle_edges = 0;
+    test_mode_request = 1'b1;
+    core_cycles(20);
+    fork
+      core_reset();
+      begin
+        wait (rst_n === 1'b0);
+        repeat (2) @(posedge clk);
+        repeat (watched) begin
+          @(negedge clk);
+          if (out_valid === 1'b0)
+            idle_edges++;
+        end
+      end
+    join
+    core_cycles(40);
+    test_mode_request = 1'b0;
+    wait_config();
+    strobe();
+    core_cycles(60);
+    named_check("core reset under test_mode", idle_edges == watched && errors == baseline,
+                $sformatf("out_valid 0 from the third edge after the fall, %0d of %0d edges, blocks taken from the first edge after the rise",
+                          idle_edges, watched));
+    named_check("out_data held through core resets", hold_checks_after_reset > 500 && hold_failures == 0,
+                $sformatf("%0d idle cycles checked within %0d edges of a reset", hold_checks_after_reset, LATENCY + 1));
   endtask
 
   task automatic run_apb_reset();
@@ -1897,6 +1956,8 @@ module fjc_tb;
     named_check("both resets in each cycle of a clear handshake", passes == 30 && errors == baseline, "10 offsets");
     configure(1'b1, 2);
     core_cycles(100);
+    named_check("out_data held through core resets", hold_checks_after_reset > 500 && hold_failures == 0,
+                $sformatf("%0d idle cycles checked within %0d edges of a reset", hold_checks_after_reset, LATENCY + 1));
   endtask
 
   task automatic run_strobe();
