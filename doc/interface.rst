@@ -463,7 +463,8 @@ running, alone or together. The same length holds from any state at power-up.
        fall of ``rst_n`` to the second edge after its rise. They are taken
        again from the third edge. ``out_valid`` reads 0 from the third edge
        after the fall until the first block accepted after the reset comes
-       out. Blocks in flight are lost.
+       out. ``out_data`` may change once, at the second edge after the fall,
+       and then holds. Blocks in flight are lost.
      - ``apb_pready`` is 0 from the fall to the second ``pclk`` edge after the
        rise. The core and its ports keep running.
    * - Core state
@@ -492,7 +493,9 @@ never takes a value that is partly old and partly new. An event that the core
 sees while the APB logic is in reset may be lost.
 
 Under ``test_mode`` = 1 the synchronizers are bypassed, and ``rst_n`` and
-``presetn`` reset their domains directly.
+``presetn`` reset their domains directly. The core is then in reset at exactly
+the edges where ``rst_n`` is low, ``out_valid`` reads 0 from the third edge
+after the fall, and blocks are taken from the first edge after the rise.
 
 Requests that meet
 ==================
