@@ -31,8 +31,11 @@ FORCE:
 .PHONY: FORCE
 .NOTINTERMEDIATE: build/%/2_floorplan.key build/%/2_floorplan.odb build/%/3_pdn.key build/%/3_pdn.odb \
   build/%/4_scan.key build/%/4_scan.odb build/%/5_place.key build/%/5_place.odb build/%/5_place.def \
-  build/%/6_views_ss.key build/%/6_views_ss.done build/%/6_views_tt.key build/%/6_views_tt.done \
-  build/%/6_views_ff.key build/%/6_views_ff.done
+  build/%/6_cts.key build/%/6_cts.odb build/%/7_global_route.key build/%/7_global_route.odb \
+  build/%/8_route.key build/%/8_route.odb build/%/9_final.key build/%/final.odb build/%/final.def build/%/final.v \
+  build/%/final.spef build/%/final_timing.txt build/%/final.gds build/%/final.png \
+  build/%/10_views_ss.key build/%/10_views_ss.done build/%/10_views_tt.key build/%/10_views_tt.done \
+  build/%/10_views_ff.key build/%/10_views_ff.done
 
 # TILE SYNTHESIS
 build/fjc_tile/1_synth.key: FORCE
@@ -66,33 +69,93 @@ build/%/4_scan.odb: build/%/4_scan.key
 	$(call run_layout,$*,scan,4_scan)
 
 build/%/5_place.key: build/%/4_scan.odb FORCE
-	$(call refresh_key,$@,$< $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/place.tcl $(call layout_sdc,$*))
+	$(call refresh_key,$@,$< $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/place.tcl flow/common/scan_stitch.tcl $(call layout_sdc,$*))
 
 build/%/5_place.odb build/%/5_place.def: build/%/5_place.key
 	$(call run_layout,$*,place,5_place)
 
+# CLOCK TREE AND ROUTING
+build/%/6_cts.key: build/%/5_place.odb FORCE
+	$(call refresh_key,$@,$< $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/cts.tcl $(call layout_sdc,$*))
+
+build/%/6_cts.odb: build/%/6_cts.key
+	$(call run_layout,$*,cts,6_cts)
+
+build/%/7_global_route.key: build/%/6_cts.odb FORCE
+	$(call refresh_key,$@,$< $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/global_route.tcl $(call layout_sdc,$*))
+
+build/%/7_global_route.odb: build/%/7_global_route.key
+	$(call run_layout,$*,global_route,7_global_route)
+
+build/%/8_route.key: build/%/7_global_route.odb FORCE
+	$(call refresh_key,$@,$< $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/route.tcl $(call layout_sdc,$*))
+
+build/%/8_route.odb: build/%/8_route.key
+	$(call run_layout,$*,route,8_route)
+
+# FINAL LAYOUT
+# Fill, the routing check, and the database, DEF and netlist that sign-off and the level above read.
+build/%/9_final.key: build/%/8_route.odb FORCE
+	$(call refresh_key,$@,$< $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/final.tcl $(call layout_sdc,$*))
+
+build/%/final.odb build/%/final.def build/%/final.v: build/%/9_final.key
+	$(call run_layout,$*,final,9_final)
+
+# The DEF is merged with the kit's cell layouts by the flow's own stream script, which finds the
+# LEF files through a technology file written beside the DEF.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ASAP7_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+# The layout tool's own extraction put the clock 30 ps earlier than sign-off's at the slow corner, so
+# the parasitics of the hand-off and of the views come from the open extractor that sign-off uses.
+build/%/final.spef: build/%/final.def
+	@echo "extraction of $*"
+	@RESULTS_DIR=build/$* openroad -exit -no_init -threads 4 $(call layout_dir,$*)/extract.tcl \
+	  > build/$*/logs/final_spef.log 2>&1 || { tail -20 build/$*/logs/final_spef.log; exit 1; }
+
+build/%/final_timing.txt: build/%/final.odb build/%/final.spef
+	$(call run_layout,$*,timing,final_timing)
+
+build/%/final.gds: build/%/final.def flow/tile/pin_metal.py
+	@echo "stream of $*"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(@D)/final.lyt --lef-files $(ASAP7_LEFS) --reference-dir $(@D)
+	@klayout -zz -rd design_name=$* -rd in_def=$< -rd in_files="$(ASAP7_GDS)" -rd seal_file="" \
+	  -rd out_file=$(@D)/final_merged.gds -rd tech_file=$(@D)/final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/final_gds.log 2>&1 \
+	  || { tail -20 $(@D)/logs/final_gds.log; exit 1; }
+	@klayout -zz -rd in_gds=$(@D)/final_merged.gds -rd out_gds=$@ -r flow/tile/pin_metal.py \
+	  >> $(@D)/logs/final_gds.log 2>&1 || { tail -20 $(@D)/logs/final_gds.log; exit 1; }
+
+build/%/final.png: build/%/final.def
+	@echo "picture of $*"
+	@RESULTS_DIR=build/$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(call layout_dir,$*)/picture.tcl \
+	  > build/$*/logs/final_png.log 2>&1 || { tail -20 build/$*/logs/final_png.log; exit 1; }
+
 # VIEWS FOR THE LEVEL ABOVE
 # Each corner's timing view comes from a session of its own, so that no model mixes corners.
 # The slow session also writes the abstract.
-build/%/6_views_ss.key: build/%/5_place.odb FORCE
-	$(call refresh_key,$@,$< $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/views.tcl $(call layout_sdc,$*))
+build/%/10_views_ss.key: build/%/final.odb build/%/final.spef FORCE
+	$(call refresh_key,$@,$< build/$*/final.spef $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/views.tcl $(call layout_sdc,$*))
 
-build/%/6_views_ss.done: build/%/6_views_ss.key
-	$(call run_layout,$*,views,6_views_ss,SS)
+build/%/10_views_ss.done: build/%/10_views_ss.key
+	$(call run_layout,$*,views,10_views_ss,SS)
 	@touch $@
 
-build/%/6_views_tt.key: build/%/5_place.odb FORCE
-	$(call refresh_key,$@,$< $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/views.tcl $(call layout_sdc,$*))
+build/%/10_views_tt.key: build/%/final.odb build/%/final.spef FORCE
+	$(call refresh_key,$@,$< build/$*/final.spef $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/views.tcl $(call layout_sdc,$*))
 
-build/%/6_views_tt.done: build/%/6_views_tt.key
-	$(call run_layout,$*,views,6_views_tt,TT)
+build/%/10_views_tt.done: build/%/10_views_tt.key
+	$(call run_layout,$*,views,10_views_tt,TT)
 	@touch $@
 
-build/%/6_views_ff.key: build/%/5_place.odb FORCE
-	$(call refresh_key,$@,$< $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/views.tcl $(call layout_sdc,$*))
+build/%/10_views_ff.key: build/%/final.odb build/%/final.spef FORCE
+	$(call refresh_key,$@,$< build/$*/final.spef $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/views.tcl $(call layout_sdc,$*))
 
-build/%/6_views_ff.done: build/%/6_views_ff.key
-	$(call run_layout,$*,views,6_views_ff,FF)
+build/%/10_views_ff.done: build/%/10_views_ff.key
+	$(call run_layout,$*,views,10_views_ff,FF)
 	@touch $@
 
 # STAGE TARGETS
@@ -101,4 +164,8 @@ build/%/6_views_ff.done: build/%/6_views_ff.key
 %-pdn: build/%/3_pdn.odb ;
 %-scan: build/%/4_scan.odb ;
 %-place: build/%/5_place.def ;
-%-views: build/%/6_views_ss.done build/%/6_views_tt.done build/%/6_views_ff.done ;
+%-cts: build/%/6_cts.odb ;
+%-global_route: build/%/7_global_route.odb ;
+%-route: build/%/8_route.odb ;
+%-final: build/%/final.def build/%/final.spef build/%/final_timing.txt build/%/final.gds build/%/final.png ;
+%-views: build/%/10_views_ss.done build/%/10_views_tt.done build/%/10_views_ff.done ;
