@@ -50,7 +50,7 @@ set_max_delay 677.9 -ignore_clock_latency -from [get_ports {tile_index[*]}]
 set_false_path -hold -from [get_ports {tile_index[*]}]
 
 # Scan chain
-set_input_delay {*}$outside -max 520 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 470 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 150 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -55,14 +55,17 @@ name = ["rst_n", "blk_valid", "scan_en", "test_mode"]
 input_ns = [0.0, 0.400]
 
 # The previous tile's lockup latch launches on the falling edge, so the chain ports share the
-# period with the latch's half cycle in front of them.
+# period with the latch's half cycle in front of them. The latch, its output buffer and the
+# channel come to about 440 ps after the mean arrival, which leaves 200 ps of the period to the
+# output budget. The first flop of a chain then keeps room for the hold buffers that its input
+# needs at the fast corner.
 [[timing.port]]
 name = ["scan_in*"]
-input_ns = [0.0, 0.520]
+input_ns = [0.0, 0.470]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 0.150]
+output_ns = [0.0, 0.200]
 
 # CROSSINGS
 [[crossing]]
@@ -71,6 +74,11 @@ from = ["tile_index"]
 reason = "the position strap is tied to a constant at the top"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain leaves the tile through a lockup latch, so that the next tile's first scan flop holds when its clock arrives later"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

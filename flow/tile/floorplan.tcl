@@ -171,7 +171,18 @@ for {set lane 0} {$lane < 3} {incr lane} {
 }
 foreach bit [bits xs_in 0 31] north [bits xn_out 0 31] { lappend slots [list $bit $north] }
 
-set slot_places [spread $slots [tracks M5 $edge_margin [expr {$die_width - $edge_margin}]]]
+# The M5 straps reach down to the edge rails, level with the pin ends, so a pin beside a pair
+# leaves its wire no room to turn. Tracks within two pitches of a pair are left empty.
+set strap_clearance 0.096
+set edge_tracks {}
+foreach x [tracks M5 $edge_margin [expr {$die_width - $edge_margin}]] {
+  set from_band [expr {$x - ($strap_offset - $strap_width / 2 - $strap_clearance)}]
+  set phase [expr {$from_band - $strap_pitch * floor($from_band / $strap_pitch)}]
+  if {$phase > 2 * $strap_width + $strap_spacing + 2 * $strap_clearance} {
+    lappend edge_tracks $x
+  }
+}
+set slot_places [spread $slots $edge_tracks]
 foreach slot $slots x $slot_places {
   place_edge_pin [lindex $slot 0] south $x
   place_edge_pin [lindex $slot 1] north $x

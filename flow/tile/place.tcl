@@ -7,9 +7,17 @@ read_sdc $::env(SDC_FILE)
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.75
 
+# SCAN CHAINS
+# The chains are stitched by location, so they follow the first placement.
+source [file dirname [info script]]/../common/scan_stitch.tcl
+
 # PORT BUFFERS AND REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+# buffer_ports passes over scan_en, which case analysis holds in the functional mode, so its
+# port buffer is put in by hand. test_mode is constant in every mode and needs none.
+insert_buffer -net [[[ord::get_db_block] findBTerm scan_en] getNet] -buffer_cell BUFx2_ASAP7_75t_L \
+  -buffer_name scan_en_port -net_name scan_en_buffered
 # scan_en is constant under case analysis, so its tree is built for slew and load alone.
 repair_design -case_ports
 

@@ -1,6 +1,15 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
+# A stage that repairs hold sets corners to {SS FF} before it sources this file, so that
+# both are timed in one session. The others load one corner.
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+
 # TECHNOLOGY AND CELLS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -8,16 +17,29 @@ foreach vt {L R SL} {
 }
 
 # TIMING LIBRARIES
-foreach vt {LVT RVT SLVT} {
-  foreach group {SIMPLE AO OA INVBUF} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+# Each group is read from one named release. The kit has a second release of the fast RVT
+# SIMPLE library, which a pattern would read over the first.
+set releases {SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz INVBUF 220122.lib.gz SEQ 220123.lib}
+foreach lib_corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner [string tolower $lib_corner]] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    dict for {group release} $releases {
+      read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_$release
+    }
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 
 # CELLS FOR REPAIR
 # As in synthesis, the smallest drives stay out. Plain flops are gone after the scan swap.
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFF*_ASAP7_75t_* ICG*_ASAP7_75t_*}
+
+# VERTICAL SUPPLY STRAPS
+# The M5 pairs are drawn by the grid and kept clear by the north and south pins, so both
+# stages read them here.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.7
+set strap_offset 1.35
 
 # WIRE PARASITICS
 source $platform/setRC.tcl
