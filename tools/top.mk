@@ -1,18 +1,20 @@
 # TOP LEVEL
 # The top is built against the tile's views: its Liberty in synthesis, and its
-# abstract and corner views in every layout stage. The views' content goes into
-# each stage's key, so a new tile redoes the top. The table macro's model is
-# for simulation only and stays out of synthesis.
+# abstract, corner views and clock reports in every layout stage. The views'
+# content goes into each stage's key, so a new tile redoes the top. The table
+# macro's model is for simulation only and stays out of synthesis.
 TILE_VIEWS := build/fjc_tile/views
 export TILE_VIEWS
 
 top_rtl = $(filter-out rtl/models/%,$(call design_files,fjc_top))
-top_tile_views = $(TILE_VIEWS)/fjc_tile.lef $(TILE_VIEWS)/fjc_tile_ss.lib
+top_tile_views = $(TILE_VIEWS)/fjc_tile.lef \
+  $(foreach corner,ss tt ff,$(TILE_VIEWS)/fjc_tile_$(corner).lib $(TILE_VIEWS)/fjc_tile_clock_$(corner).txt)
+top_tile_done = $(foreach corner,ss tt ff,build/fjc_tile/10_views_$(corner).done)
 
-$(top_tile_views): build/fjc_tile/6_views_ss.done ;
+$(top_tile_views): $(top_tile_done) ;
 
 # TOP SYNTHESIS
-build/fjc_top/1_synth.key: build/fjc_tile/6_views_ss.done FORCE
+build/fjc_top/1_synth.key: $(top_tile_done) FORCE
 	$(call refresh_key,$@,tools/synth_top.tcl $(call layout_sdc,fjc_top) $(top_tile_views) $(top_rtl))
 
 build/fjc_top/1_synth.v: build/fjc_top/1_synth.key
@@ -24,7 +26,7 @@ build/fjc_top/1_synth.v: build/fjc_top/1_synth.key
 
 # TOP LAYOUT KEYS
 # These stand in for the generic keys of flow.mk, with the tile's views added.
-build/fjc_top/2_floorplan.key: build/fjc_top/1_synth.v build/fjc_tile/6_views_ss.done FORCE
+build/fjc_top/2_floorplan.key: build/fjc_top/1_synth.v $(top_tile_done) FORCE
 	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/floorplan.tcl $(top_tile_views))
 
 build/fjc_top/3_pdn.key: build/fjc_top/2_floorplan.odb FORCE
@@ -35,3 +37,42 @@ build/fjc_top/4_scan.key: build/fjc_top/3_pdn.odb FORCE
 
 build/fjc_top/5_place.key: build/fjc_top/4_scan.odb FORCE
 	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/place.tcl flow/common/scan_stitch.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+
+build/fjc_top/6_cts.key: build/fjc_top/5_place.odb FORCE
+	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/cts.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+
+build/fjc_top/7_global_route.key: build/fjc_top/6_cts.odb FORCE
+	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/global_route.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+
+build/fjc_top/8_route.key: build/fjc_top/7_global_route.odb FORCE
+	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/route.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+
+build/fjc_top/9_final.key: build/fjc_top/8_route.odb FORCE
+	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/final.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+
+# TOP STREAM
+# The top's DEF is merged with the tile's layout and the kit's cells by a script of
+# the top's own, which keeps the tile's vias apart from the top's and every kit cell
+# single. The table macro has no layout and stays an empty cell.
+top_kit := $(FLOW_HOME)/platforms/asap7
+top_lefs := $(top_kit)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(top_kit)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(top_kit)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/fjc_tile.lef
+top_cell_gds := $(foreach vt,L R SL,$(top_kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/fjc_top/final.gds: build/fjc_top/final.def build/fjc_tile/final.gds flow/top/stream.py $(top_tile_views)
+	@echo "stream of fjc_top"
+	@$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(top_kit)/KLayout/asap7.lyt \
+	  --output $(@D)/final.lyt --lef-files $(top_lefs) --reference-dir $(@D) \
+	  > $(@D)/logs/final_gds.log 2>&1 || { tail -20 $(@D)/logs/final_gds.log; exit 1; }
+	@klayout -zz -rd design_name=fjc_top -rd in_def=$< -rd tech_file=$(@D)/final.lyt \
+	  -rd tile_gds=build/fjc_tile/final.gds -rd cell_gds="$(top_cell_gds)" \
+	  -rd allow_empty=fakeregfile_128x64 -rd out_gds=$@ -r flow/top/stream.py \
+	  >> $(@D)/logs/final_gds.log 2>&1 || { tail -20 $(@D)/logs/final_gds.log; exit 1; }
+
+# The picture hides the supply nets, which only the viewer's display controls can do.
+build/fjc_top/final.png: build/fjc_top/final.def flow/top/picture.tcl
+	@echo "picture of fjc_top"
+	@RESULTS_DIR=build/fjc_top QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl \
+	  > build/fjc_top/logs/final_png.log 2>&1 || { tail -20 build/fjc_top/logs/final_png.log; exit 1; }
+	@test -s $@ || { tail -5 build/fjc_top/logs/final_png.log; exit 1; }
