@@ -49,10 +49,12 @@ set halo 0.54
 set pin_channel 4.536
 set back_gap 0.432
 
+# The second pair starts on the 0.432 um grid common to the sites and the M2 to M5 tracks,
+# so that both pairs meet the tracks alike.
 set macro_x [list 0.0]
 lappend macro_x [on_step [expr {[lindex $macro_x end] + $macro_width + $pin_channel}] 0.054]
-lappend macro_x [on_step [expr {[lindex $macro_x end] + $macro_width + $back_gap}] 0.054]
-lappend macro_x [on_step [expr {[lindex $macro_x end] + $macro_width + $pin_channel}] 0.054]
+lappend macro_x [on_step [expr {[lindex $macro_x end] + $macro_width + $back_gap}] 0.432]
+lappend macro_x [expr {[lindex $macro_x 2] + [lindex $macro_x 1]}]
 set macro_row_width [expr {[lindex $macro_x end] + $macro_width}]
 
 # TOP REGION

@@ -56,7 +56,38 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name table -macro -cells fakeregfile_128x64 -voltage_domains CORE
 add_pdn_connect -grid table -layers {M4 M7} -cut_pitch 0.078
 
-pdngen
+pdngen -dont_add_pins
+
+# SUPPLY PINS
+# The rows, rails and M8 straps run to the die's edge, where the grid generator
+# would make pins of them as well. The pins are drawn here instead, over the
+# whole length of every M9 strap, so that the supplies enter on M9 alone.
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setIoType INOUT
+  $bterm setSigType [$net getSigType]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set straps 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+      odb::dbBox_create $bpin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      incr straps
+    }
+  }
+  if {$straps == 0} {
+    error "$net_name has no M9 strap for its pins"
+  }
+  $bpin setPlacementStatus FIRM
+}
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -1,6 +1,15 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
+# A stage that repairs hold sets corners to {SS FF} before it sources this file, so that
+# both are timed in one session. The others load one corner.
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+
 # TECHNOLOGY, CELLS AND MACROS
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
@@ -10,16 +19,21 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $::env(TILE_VIEWS)/fjc_tile.lef
 
 # TIMING LIBRARIES
-# The tile's view is that of the same corner. The table macro has a typical
-# view only, and comes last because it is in other units.
-foreach vt {LVT RVT SLVT} {
-  foreach group {SIMPLE AO OA INVBUF} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+# Each group is read from one named release. The kit has a second release of the fast RVT
+# SIMPLE library, which a pattern would read over the first. The tile's view is that of the
+# same corner. The table macro has a typical view only, which every corner reads, and it
+# comes last because it is in other units.
+set releases {SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz INVBUF 220122.lib.gz SEQ 220123.lib}
+foreach lib_corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner [string tolower $lib_corner]] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    dict for {group release} $releases {
+      read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_$release
+    }
   }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_liberty {*}$scope $::env(TILE_VIEWS)/fjc_tile_[string tolower $lib_corner].lib
+  read_liberty {*}$scope $platform/lib/NLDM/fakeregfile_128x64.lib
 }
-read_liberty $::env(TILE_VIEWS)/fjc_tile_[string tolower $corner].lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
 # CELLS FOR REPAIR
 # As in synthesis, the smallest drives stay out. Plain flops are gone after the scan swap.

@@ -1,0 +1,50 @@
+set corners {SS FF}
+source [file dirname [info script]]/setup.tcl
+set results $::env(RESULTS_DIR)
+
+read_db $results/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_wire_rc -clock -layer M5
+
+# LAYERS
+# M1 holds only the cells' pins and rails, and M8 and M9 carry the supplies. The tiles are
+# closed from M1 to M6, so every wire over them runs on M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $results/7_global_route_congestion.rpt -verbose
+
+# REPAIR ON ROUTED WIRES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 6
+
+# As in the clock tree stage, hold on the shift paths is repaired with scan_en left free
+# and given the shift mode's earliest arrival.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 6
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+
+# REPORTS
+set report [open $results/7_global_route.txt w]
+foreach scene {ss ff} {
+  puts $report [format "%s: setup WNS %.1f ps, hold WNS %.1f ps" \
+    $scene [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
+puts $report [format "setup TNS %.1f ps" [sta::total_negative_slack -max]]
+close $report
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $results/7_global_route_paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $results/7_global_route_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/7_global_route_drv.txt
+
+write_db $results/7_global_route.odb
+write_guides $results/7_global_route.guide
