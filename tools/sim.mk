@@ -35,7 +35,8 @@ build/fjc_top/scan_shift/pass: build/fjc_top/final.v build/fjc_tile/final.v $(sc
 # RESET CHECK
 build/fjc_top/reset_x_rtl/pass: $(call design_files,fjc_top) rtl/models/fakeregfile_128x64.v $(reset_x_sources)
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@printf '%s\n' $(call design_files,fjc_top) rtl/models/fakeregfile_128x64.v sim/cells/*.v $(reset_x_bench) > $(@D)/files.f
+	@$(PYTHON) scripts/cell_models.py $(@D)/cells > $(@D)/files.f
+	@printf '%s\n' $(call design_files,fjc_top) rtl/models/fakeregfile_128x64.v $(reset_x_bench) >> $(@D)/files.f
 	$(call run_reset_x,RTL)
 
 build/fjc_top/reset_x_final/pass: build/fjc_top/final.v build/fjc_tile/final.v $(reset_x_sources)
