@@ -3,16 +3,16 @@ fjc_tile,bench_cycles,6632
 fjc_tile,bench_samples_per_cycle,48
 fjc_tile,bench_workload_end_ns,4485
 fjc_tile,bench_workload_start_ns,3241.5
-fjc_tile,cell_area_um2,2320.22
-fjc_tile,core_area_um2,3251.73
-fjc_tile,die_area_um2,3282.56
+fjc_tile,cell_area_um2,2308.25
+fjc_tile,core_area_um2,3435.95
+fjc_tile,die_area_um2,3467.62
 fjc_tile,excepted_endpoints,1272
 fjc_tile,exceptions,9
-fjc_tile,hold_slack_ns,0.00789
+fjc_tile,hold_slack_ns,0.008385
 fjc_tile,max_delays_ns,0.7779
 fjc_tile,period_ns,0.6779
-fjc_tile,power_mw,17.5863
-fjc_tile,setup_slack_ns,0.018811
+fjc_tile,power_mw,16.8109
+fjc_tile,setup_slack_ns,0.016363
 fjc_tile,synth_cells,12610
 fjc_tile,timed_endpoints,15852
-fjc_tile,wire_length_um,65902.3
+fjc_tile,wire_length_um,67145

@@ -25,14 +25,16 @@ foreach inst [$block getInsts] {
 }
 
 # CORE SIZE
-# The core is 1057 sites by 211 rows (57.078 x 56.970 um), close to square. The first synthesis
+# The core is 1086 sites by 217 rows (58.644 x 58.590 um), close to square. The first synthesis
 # of the full tile gave 1908.6 um2 of cells, 217.8 um2 more for the scan twins, 66.1 um2 for a
-# buffer at every port and about 633 taps, which fill 68% of it. One empty row height above and
-# below the core lets the vertical straps end short of the north and south pins. The outline
-# stays fixed for the top's floorplan, so a netlist that would fill it outside 65 to 71% stops
-# here and the size must be chosen again.
-set sites 1057
-set rows 211
+# buffer at every port and about 650 taps. The clock tree, hold buffers and repair then add
+# about 6% (run tile-r04 grew from 68.0% planned here to 71.9% routed), so the core is sized
+# for 68% at the end and starts near 64%. One empty row height above and below the core lets
+# the vertical straps end short of the north and south pins. The outline stays fixed for the
+# top's floorplan, so a netlist that would fill it outside 61 to 67% stops here and the size
+# must be chosen again.
+set sites 1086
+set rows 217
 set site_width 0.054
 set row_height 0.270
 set die_width [expr {$sites * $site_width}]
@@ -51,8 +53,8 @@ puts $report [format "core %d sites x %d rows = %.3f x %.3f um, die %.3f x %.3f 
   $sites $rows $die_width [expr {$rows * $row_height}] $die_width $die_height]
 puts $report [format "planned utilization %.1f%%" [expr {100.0 * $utilization}]]
 close $report
-if {$utilization < 0.65 || $utilization > 0.71} {
-  error [format "the netlist fills %.1f%% of the fixed core, outside 65 to 71%%" [expr {100.0 * $utilization}]]
+if {$utilization < 0.61 || $utilization > 0.67} {
+  error [format "the netlist fills %.1f%% of the fixed core, outside 61 to 67%%" [expr {100.0 * $utilization}]]
 }
 
 initialize_floorplan -site asap7sc7p5t \

@@ -34,8 +34,25 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# REPORT
 set block [ord::get_db_block]
+
+# SUPPLY PINS
+# The rails end on the west and east die edges, and the grid makes pin shapes of those ends.
+# The M6 straps alone are the supply pins, so that the top joins the tile on M6 only.
+foreach net_name {VDD VSS} {
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M6"} {
+        odb::dbBox_destroy $box
+      }
+    }
+    if {[llength [$bpin getBoxes]] == 0} {
+      odb::dbBPin_destroy $bpin
+    }
+  }
+}
+
+# REPORT
 set dbu [$block getDefUnits]
 set taps 0
 set area 0.0
