@@ -80,9 +80,13 @@ set region_width [on_grid [expr {max($width_for_cells, $width_for_macros)}]]
 
 # DIE
 set die_width [on_step [expr {$region_width + 7 * $column_pitch + $tile_width + $edge_strip}] 0.054]
+# The rows stop one row height short of the south and north edges. A rail on
+# the die's edge would lie half outside it, and the grid drops its vias there,
+# which left the cells of the edge rows on a bare M2 rail (2.2% of static drop).
+set row_height 0.270
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # PLACE TILES

@@ -17,16 +17,26 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAP PITCHES
-# Six M7 pairs repeat exactly over each tile column, so every tile meets the
-# same straps. M8 and M9 carry power alone.
+# Nine M7 pairs repeat exactly over each tile column, 111 M7 tracks apart, so
+# every tile meets the same straps and no strap drifts when it is snapped to
+# its track. One strap stands in the middle of each channel between columns:
+# a strap at a tile's edge brings its via stack's M4 pads beside the tile's
+# M4 pins. M8 and M9 carry power alone.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set columns {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fjc_tile"} { lappend columns [[$inst getBBox] xMin] }
+  if {[[$inst getMaster] getName] eq "fjc_tile"} {
+    lappend columns [[$inst getBBox] xMin]
+    set tile_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  }
 }
 set columns [lsort -integer -unique $columns]
-set column_pitch [expr {double([lindex $columns 1] - [lindex $columns 0]) / [$block getDefUnits]}]
-set m7_pitch [expr {$column_pitch / 6}]
+set column_pitch [expr {double([lindex $columns 1] - [lindex $columns 0]) / $dbu}]
+set m7_pitch [expr {$column_pitch / 9}]
+set m7_width 0.544
+set channel_middle [expr {double([lindex $columns 1]) / $dbu - ($column_pitch - $tile_width) / 2}]
+set m7_offset [expr {fmod($channel_middle - $m7_width / 2, $m7_pitch)}]
 set mesh_pitch 10.8
 
 # CORE GRID
@@ -35,11 +45,13 @@ set mesh_pitch 10.8
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $m7_pitch -offset 1.0 -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to M7 pass V6, whose default arrays stand closer
+# than the 45 nm that the rules ask, so their cuts are spread as well.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Default M8 to M9 arrays fail the wire checks of the GDS, so the cuts are spread.
@@ -98,7 +110,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { incr taps }
 }
 set report [open $results/3_pdn.txt w]
-puts $report [format "taps %d, M7 strap pitch %.3f um, M8 and M9 pitch %.3f um" $taps $m7_pitch $mesh_pitch]
+puts $report [format "taps %d, M7 strap pitch %.3f um from %.3f um, M8 and M9 pitch %.3f um" $taps $m7_pitch $m7_offset $mesh_pitch]
 close $report
 
 write_db $results/3_pdn.odb

@@ -82,4 +82,8 @@ if errors:
 writer = pya.Layout()
 writer.dbu = layout.dbu
 writer.create_cell(design_name).copy_tree(top)
-writer.write(out_gds)
+
+# The header carries no dates, so that two streams of one DEF are equal.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+writer.write(out_gds, save)
