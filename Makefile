@@ -11,7 +11,7 @@ include tools/eq.mk
 include tools/sim.mk
 
 .DEFAULT_GOAL := help
-.PHONY: help model bench mutants layout place early checks check-scripts eq ci signoff views
+.PHONY: readme-picture help model bench mutants layout place early checks check-scripts eq ci signoff views
 
 help:
 	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | ci | signoff | views"
@@ -34,8 +34,8 @@ mutants:
 	signoff run signoff/fjc_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_tile.mutants
 
 # LAYOUT
-# The tile goes to its final database and GDS; the top as far as it is built.
-layout: fjc_tile-final fjc_top-place
+# Both levels go to their final database, GDS and picture.
+layout: fjc_tile-final fjc_tile-views fjc_top-final
 place: fjc_tile-place fjc_top-place
 
 early: build/fjc_tile/5_place.def build/fjc_top/5_place.def
@@ -48,8 +48,8 @@ views: fjc_tile-views
 # Targets that the sign-off command does not measure: pin alignment, channels,
 # utilization as the plan defines it, SLVT share, pin sides, keep-outs,
 # orientation, layers and chains.
-TILE_DEF := build/fjc_tile/5_place.def
-TOP_DEF := build/fjc_top/5_place.def
+TILE_DEF := build/fjc_tile/final.def
+TOP_DEF := build/fjc_top/final.def
 TILE_LEF := build/fjc_tile/views/fjc_tile.lef
 OWN := scripts/own_check.sh
 
@@ -67,7 +67,7 @@ checks: $(TILE_DEF) $(TOP_DEF)
 	$(OWN) top_floorplan $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_DEF) --lef $(TILE_LEF) --chains 13
 
 # EQUIVALENCE OF THE LAST NETLIST OF EACH LEVEL
-eq: fjc_tile-eq-final fjc_top-eq-place
+eq: fjc_tile-eq-final fjc_top-eq-final
 
 # CONTINUOUS INTEGRATION
 ci: model check-scripts bench mutants layout early checks eq
@@ -77,3 +77,9 @@ ci: model check-scripts bench mutants layout early checks eq
 signoff: layout views
 	signoff run signoff/fjc_tile.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/fjc_top.toml -j $(SIGNOFF_CORES)
+
+# README PICTURE
+# The README's picture of the routed top is this target's output, committed.
+readme-picture: build/fjc_top/final.def
+	RESULTS_DIR=build/fjc_top PICTURE_FILE=doc/fjc_top_layout.png PICTURE_RESOLUTION=0.45 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/top/picture.tcl > build/fjc_top/logs/readme_png.log 2>&1

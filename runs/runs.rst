@@ -13,6 +13,10 @@ tile-r01    2026-12-24  fjc_tile  detailed route   9.0       0.0       9.6      
 tile-r02    2026-12-24  fjc_tile  detailed route   0.6       0.0       -0.4      0           0      --
 tile-r03    2026-12-24  fjc_tile  sign-off         14.7      0.0       -32.0     0           0      2287.1 um2
 tile-r04    2026-12-24  fjc_tile  sign-off         18.8      0.0       7.9       0           0      2320.2 um2
+tile-r05    2026-12-24  fjc_tile  sign-off         16.4      0.0       8.4       0           0      2308.2 um2
+top-r01     2026-12-24  fjc_top   detailed route   12.2      0.0       7.1       0           1553   --
+top-r02     2026-12-24  fjc_top   sign-off (part)  18.3      0.0       -13.4     0           0      1733.3 um2
+top-r03     2026-12-24  fjc_top   sign-off         20.8      0.0       5.2       0           0      1731.3 um2
 ==========  ==========  ========  ===============  ========  ========  ========  ==========  =====  ==========
 
 - tile-p01: placed with ideal clocks. The scan chains were not stitched yet.
@@ -23,3 +27,11 @@ tile-r04    2026-12-24  fjc_tile  sign-off         18.8      0.0       7.9      
 - tile-r03: the chain budgets moved toward the output. The first whole sign-off failed on latches,
   the scan_en buffer, shift-mode hold, static drop and a testbench run (record tile-r03).
 - tile-r04: signed off, and signed off again on a stream without header dates (record tile-r04).
+- tile-r05: resized for 68% at the end of the flow, supply pins on M6 alone; signed off
+  (record tile-r05).
+- top-r01: the top's first route, in a scratch build. Spacing faults at the pins of the second
+  macro pair, which stood off the tracks (record top-r01).
+- top-r02: the first full build. A shift-mode hold miss on scan_en, and netlist checks stopped by
+  clock nets named like their buffers (record top-r02).
+- top-r03: the first whole sign-off of the top; the router was clean, and the deck found 18,360
+  V6 and V7 markers (record top-r03).

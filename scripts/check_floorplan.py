@@ -232,7 +232,8 @@ def trace_chains(design, lef, tile):
         found = []
         frontier = [net]
         seen = {net}
-        for _ in range(8):
+        # The top's own chains cross the die to the east edge through a dozen repeaters.
+        for _ in range(32):
             relays = []
             for current in frontier:
                 for instance, pin in design.nets[current]:

@@ -21,4 +21,7 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
-save_image -resolution 0.1 -area $area [file normalize $results/final.png]
+# A smaller copy for the README takes PICTURE_FILE and PICTURE_RESOLUTION.
+set picture [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$results/final.png"}]
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution -area $area [file normalize $picture]
