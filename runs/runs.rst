@@ -17,6 +17,7 @@ tile-r05    2026-12-24  fjc_tile  sign-off         16.4      0.0       8.4      
 top-r01     2026-12-24  fjc_top   detailed route   12.2      0.0       7.1       0           1553   --
 top-r02     2026-12-24  fjc_top   sign-off (part)  18.3      0.0       -13.4     0           0      1733.3 um2
 top-r03     2026-12-24  fjc_top   sign-off         20.8      0.0       5.2       0           0      1731.3 um2
+top-r04     2026-12-24  fjc_top   sign-off         31.2      0.0       8.2       0           0      1802.5 um2
 ==========  ==========  ========  ===============  ========  ========  ========  ==========  =====  ==========
 
 - tile-p01: placed with ideal clocks. The scan chains were not stitched yet.
@@ -35,3 +36,5 @@ top-r03     2026-12-24  fjc_top   sign-off         20.8      0.0       5.2      
   clock nets named like their buffers (record top-r02).
 - top-r03: the first whole sign-off of the top; the router was clean, and the deck found 18,360
   V6 and V7 markers (record top-r03).
+- top-r04: rebuilt on the tile of tile-r05 with the fixes for top-r03; signed off (record
+  top-r04).
