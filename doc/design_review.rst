@@ -10,15 +10,18 @@ covered the arithmetic formats and the floorplan grid after they were fixed
 in detail.
 
 Each finding names the test or run that covers it. Testbench runs are given by
-their plusarg (``+test=NAME``). A covering test or run that does not exist yet
-is marked planned.
+their plusarg (``+test=NAME``). Sign-off runs every testbench run on the RTL
+and on the synthesized and final netlists of each level, and all ten passed in
+runs tile-r05 and top-r04. The status gives the run in which a check last
+passed, or says what has not run. A covering check that does not exist yet is
+marked planned.
 
 First round
 ===========
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 32 16 8
+   :widths: 6 28 8 28 16 14
 
    * - ID
      - Failing case
@@ -36,7 +39,7 @@ First round
        B's output.
      - ``workload`` (samples 0, 1, 46 and 47 with k = 0 and k = -1 in every
        block), ``vectors``
-     - planned
+     - passed (tile-r05, top-r04)
    * - DR-2
      - Two configuration writes toggle the request 0, 1, 0. A core reset alone
        clears the core's copy and sees no edge afterwards, so the core runs
@@ -48,7 +51,7 @@ First round
        has it.
      - ``core_reset`` and ``apb_reset``, after an odd and an even number of
        writes
-     - planned
+     - passed (tile-r05, top-r04)
    * - DR-3
      - ``clk`` runs 14.75 times faster than ``pclk``. Two strobes two core
        cycles apart toggle an event bit 0, 1, 0 within one ``pclk`` period,
@@ -59,7 +62,7 @@ First round
        one clears through a handshake that the core acknowledges.
      - ``strobe`` (strobes 1 to 14 cycles apart), ``saturation`` (1, 2 and 3
        cycles)
-     - planned
+     - passed (tile-r05, top-r04)
    * - DR-4
      - ``scan_en`` sent to the tiles through a register: after a shift,
        ``scan_en`` falls for one capture pulse, but the tiles still see 1 and
@@ -68,9 +71,11 @@ First round
      - serious
      - ``scan_en`` and ``test_mode`` reach the tiles as unregistered buffered
        nets, and ``scan_en`` is timed in ``shift``.
-     - Scan shift simulation with load, one capture pulse and unload through
-       every chain
-     - planned
+     - ``gaps`` (``test_mode`` reaches every clock gate in one cycle), scan
+       shift simulation with load, one capture pulse and unload through every
+       chain
+     - ``gaps`` passed (tile-r05, top-r04). Scan shift passed on the tile
+       before tile-r05, not yet run on the top
    * - DR-5
      - Top tree balanced to the tile pins, with the tile's 150 ps of insertion
        left as skew. A south tile's output path (J register, buffer, north
@@ -82,8 +87,9 @@ First round
        flops. The J registers sit at the north edge, and the feedthrough and
        port buffers are LVT.
      - Flat timing across the hierarchy at SS and FF in both modes, with the
-       output and top-to-tile paths reported by name
-     - planned
+       output and top-to-tile paths reported by name. Port budgets and the
+       skew of port registers in each level's sign-off
+     - sign-off passed (tile-r05, top-r04). Flat timing planned
    * - DR-6
      - One Horner step per stage: eight partial products and the addend need
        four 3:2 levels and a 20-bit add, about 673 ps in LVT at SS before
@@ -91,8 +97,9 @@ First round
        39% of a tile's cells SLVT.
      - serious
      - Two stages for each step. Latency becomes 13 of the 14 allowed.
-     - Placed timing at SS, SLVT count
-     - planned
+     - Placed timing at SS, SLVT count, ``workload`` (latency 13 on every
+       sample)
+     - passed: setup +16.4 ps at SS and 6.2% SLVT (tile-r05)
    * - DR-7
      - SEQ_LEN = 2 and one idle cycle between valid blocks 9 and 10. A pointer
        that advances every cycle gives block 10 row 1, where a count of valid
@@ -103,7 +110,7 @@ First round
        clock, which runs through a gap. The system strobes again after a gap,
        and taps beside a gap take zero (DR-10).
      - ``gaps``
-     - planned
+     - passed (tile-r05, top-r04)
    * - DR-8
      - SEQ_LEN = 127. CTRL is written, then SEQ_LEN = 64 20 ns later. The wrap
        falls on the ``pclk`` edge that updates SEQ_LEN, and the core takes a
@@ -114,7 +121,7 @@ First round
        write wins.
      - ``apb`` (writes at every offset within one ``pclk`` period),
        ``strobe`` (strobe against a change)
-     - planned
+     - passed (tile-r05, top-r04)
    * - DR-9
      - ``presetn`` rises just before a ``pclk`` edge and the master starts a
        write. ``apb_pready`` is 1 while the synchronized reset still holds the
@@ -122,7 +129,7 @@ First round
      - minor
      - ``apb_pready`` is 0 while the synchronized reset is asserted.
      - ``apb_reset`` (an access during reset and in the first cycle after)
-     - planned
+     - passed (tile-r05, top-r04)
    * - DR-10
      - The first valid block after reset takes samples 0 and 1 of its
        predecessor from a reset cycle, so a four-state simulation shows X on
@@ -134,7 +141,9 @@ First round
        been received since reset.
      - Four-state reset simulation with X on the bus in idle cycles,
        ``gaps``, ``saturation``
-     - planned
+     - testbench runs passed (tile-r05, top-r04). Four-state reset
+       simulation passed on the RTL before the reset synchronizer's bypass
+       was rebuilt, not yet run since or on the netlists
    * - DR-11
      - S = 2: a row holds 32 entries, and 128 rows hold 4,096 samples against
        the 6,144 required.
@@ -147,11 +156,11 @@ First round
      - A period of 131 samples needs 6,288 entries when unrolled to a multiple
        of 48.
      - minor
-     - No change. The capacity of 6,144 samples is the statement of work's,
+     - No change. The capacity of 6,144 samples is the specification's,
        and whole rows keep one read per macro per cycle. The plan states that
        such periods are not supported.
      - ``sequence`` (1 and 128 rows, a 64-sample period unrolled to 192)
-     - planned
+     - passed (tile-r05, top-r04)
    * - DR-13
      - A valid register gated with its stage's data: after one valid block
        followed by idle cycles, ``out_valid`` stays high and the block
@@ -160,7 +169,7 @@ First round
      - The valid chain runs every cycle, and only the data registers are
        gated.
      - ``gaps`` (a single valid block between idle cycles)
-     - planned
+     - passed (tile-r05, top-r04)
    * - DR-14
      - Formation straight after the macro read: 240 ps for the read with the
        10% derate leaves about 418 ps for the route, an 11-bit add, saturation
@@ -169,7 +178,8 @@ First round
      - The read data is registered and the read starts a cycle earlier.
        ``dly_word`` and ``dly_sync`` are captured at the west edge.
      - Placed timing of the top at SS
-     - planned
+     - passed: setup +31.2 ps at SS (top-r04), an estimate through the
+       macros
    * - DR-15
      - A column pitch of 58 um is 1,208.33 M5 pitches and a row pitch of 61 um
        953.125 M6 pitches, so the partner pins of most columns and of the north
@@ -178,7 +188,7 @@ First round
      - Tile origins on a common grid of the track pitches (superseded by
        DR-18).
      - Pin alignment count
-     - planned
+     - passed: 0 misaligned pins in 4,974 connections (top-r04)
    * - DR-16
      - The whole-die utilization counts macros and tiles (about 81%), while
        the top's cells over all free area give about 20%. A region 46 um wide
@@ -186,17 +196,19 @@ First round
        needed before growth.
      - minor
      - 62% is defined as the top's cells over the top region's free area,
-       less macros and halos, and measured by a project script. The region is
-       widened to 55.296 um.
+       less macros and halos, and measured by a project script. The region
+       was widened to 55.296 um in the plan. Built from the synthesized
+       netlist, it is 44.928 um, the width of its row of macros.
      - Floorplan check (utilization)
-     - planned
+     - run, fails: 47.1% against 62% (top-r04), open in the pending
+       list
 
 Second round
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 32 16 8
+   :widths: 6 28 8 28 16 14
 
    * - ID
      - Failing case
@@ -214,7 +226,7 @@ Second round
      - States in Q10.2, output at the input's LSB with two bits of headroom,
        rounded half up. The bounds were found by exhaustive evaluation.
      - ``saturation`` (worked example), ``vectors``
-     - planned
+     - passed (tile-r05, top-r04)
    * - DR-18
      - Origins on a 0.192 um grid line up the tracks only. A row pitch of
        61.056 um is 2,261.33 fins (27 nm) and a column pitch of 58.176 um is
@@ -222,6 +234,6 @@ Second round
        gate grids.
      - serious
      - Tile origins on a 1.728 um grid, common to fins, gates and the M4 to M7
-       tracks. Pitches of 58.752 and 62.208 um for the planning tile.
+       tracks. Pitches of 63.936 and 65.664 um for the built tile.
      - Floorplan check (channels and origin grid), pin alignment count
-     - planned
+     - passed: every origin on the grid, 0 misaligned pins (top-r04)

@@ -13,11 +13,13 @@ Clocks
 
 - ``clk`` runs at 1.475 GHz and ``pclk`` at up to 100 MHz, with no phase
   relation between them. Neither may stop while its domain is being reset.
-- The macro's tree is balanced so that every flop, the table macros and the
-  tiles' flops share one arrival. The insertion from the ``clk`` pin is at
-  most 650 ps at both levels. The measured figure at SS and FF comes with the
-  Liberty views, and the chip's tree balances the deskew block and the
-  equalizer against it.
+- The macro's tree is balanced so that the top's flops, the table macros'
+  read clocks and the tiles' flops share one arrival. The insertion from the
+  ``clk`` pin is at most 650 ps to every flop. The mean arrival is about
+  394 ps at SS and 256 ps at FF, and the latest about 428 ps at SS (run
+  top-r04). Plumbago-FJC plan, section Clock tree, gives the figures by level
+  and corner, and the chip's tree balances the deskew block and the equalizer
+  against them.
 - Port budgets count from that mean arrival, as Plumbago-FJC interface,
   section Ports, gives them.
 - In scan shift both clocks run at 100 MHz and are driven in phase by the
@@ -71,11 +73,14 @@ the new value of that entry.
 Power
 =====
 
-- The supply pins are on M9, part of an M8 and M9 mesh. The chip's grid must
-  connect to M9 across the whole macro, and not along its edges only.
-- The macro uses the whole static IR drop of 2% on each rail: 1.5% in the top
-  and 0.5% in the tiles. The chip's own drop to the M9 pins comes on top of
-  it.
+- The supply pins are the M9 straps of an M8 and M9 mesh, 1.6 um wide at a
+  pitch of 10.8 um over the whole macro. The chip's grid must connect to them
+  across the whole macro, and not along its edges only.
+- The macro's share of the static IR drop of 2% on each rail is 1.5% in the
+  top and 0.5% in the tiles. Measured with ideal supplies at the M9 pins, the
+  worst rail drops 1.33% in the top (run top-r04, an estimate, since the table
+  macros count as 2 mW) and 0.39% in a tile (run tile-r05). The chip's own
+  drop to the M9 pins comes on top of it.
 - The figures assume 2 mW for each of the eight table macros. The power of the
   logic comes from the sustained workload of the testbench.
 - Signals are routed on M1 to M7. M8 and M9 above the macro carry power only.
@@ -102,9 +107,11 @@ Pins
    * - East
      - ``scan_out``
 
-North and south pins are on M5, and west and east pins on M4 or M6. The pin
-order files that the layout scripts write give every pin's position, and the
-deskew block and equalizer should follow them to keep the bus short.
+North and south pins are on M5, and west and east pins on M4. The outline
+and the pin plan are in Plumbago-FJC plan, sections Pitches and die and Pin
+plan. The pin order files that the layout scripts write give
+every pin's position, and the deskew block and equalizer should follow them to
+keep the bus short.
 
 Hand-off views
 ==============

@@ -539,85 +539,85 @@ Tile ports
 
 ``fjc_tile`` is the hardened tile, placed sixteen times inside ``fjc_top``.
 Its ports are not seen from outside the macro. They are listed for the tile's
-own sign-off. The timing budgets are in Plumbago-FJC plan, section Timing
-budgets.
+own sign-off. The timing budgets are in Plumbago-FJC plan, section Tile
+budgets, and the pin plan in section Pin plan.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 6 7 9 52
+   :widths: 26 6 7 13 48
 
    * - Port
      - Dir
      - Bits
-     - Edge
+     - Edge, layer
      - Meaning
    * - ``clk``
      - in
      - 1
-     - west
+     - west, M4
      - Core clock, pin at mid height
    * - ``rst_n``
      - in
      - 1
-     - west
+     - west, M4
      - Synchronized core reset from the top, used synchronously
    * - ``blk_valid``
      - in
      - 1
-     - west
+     - west, M4
      - Registered ``adc_valid`` from the top
    * - ``tile_index``
      - in
      - 4
-     - west
+     - west, M4
      - Position strap p, 0 to 15
    * - ``adc_data``
      - in
      - 48
-     - south
+     - south, M5
      - Samples 3p to 3p + 2
    * - ``ft_in``, ``ft_out``
      - in, out
      - 60 each
-     - south, north
+     - south, north, M5
      - Feedthrough, ``ft_out = ft_in``
    * - ``out_data``, ``out_valid``
      - out
      - 60, 1
-     - north
+     - north, M5
      - Results of samples 3p to 3p + 2
    * - ``dly_in``, ``dly_out``
      - in, out
      - 216, 189
-     - west, east
+     - west, east, M4
      - Delay bus, eight slots in and seven out
    * - ``xw_in``, ``xw_out``
      - in, out
      - 32 each
-     - west
+     - west, M4
      - Exchange with the west neighbour
    * - ``xe_in``, ``xe_out``
      - in, out
      - 32 each
-     - east
+     - east, M4
      - Exchange with the east neighbour
    * - ``xn_in``, ``xn_out``
      - in, out
      - 32 each
-     - north
+     - north, M5
      - Exchange with the tile above
    * - ``xs_in``, ``xs_out``
      - in, out
      - 32 each
-     - south
+     - south, M5
      - Exchange with the tile below
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
-     - west
+     - west, M4
      - Test controls, unregistered from the top
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4 each
-     - west, east
-     - Scan chains, with a lockup latch at each output
+     - west, east, M4
+     - Four scan chains of 747 flops, each ending in a lockup latch

@@ -21,29 +21,43 @@ the tiles share.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 10 35
+   :widths: 40 8 26 26
 
    * - Unit
      - Level
-     - Cells
+     - Cells, planned
+     - Cells, synthesized
    * - Window select with the neighbour exchange
      - tile
-     - 20,000 a tile together (planning figure)
+     - 20,000 a tile together
+     - 12,610 a tile together (2,988 registers, 1,908.6 um2)
    * - Coefficient-product array (sub-filters C0 to C3)
      - tile
+     -
      -
    * - Horner evaluator
      - tile
      -
+     -
    * - Jitter table (eight ``fakeregfile_128x64``) and its pointer
      - top
-     - 16,000 together (planning figure)
+     - 16,000 together
+     - 7,881 together (2,636 registers, 1,163.1 um2)
    * - Delay formation and pre-skew
      - top
+     -
      -
    * - APB3 registers and the clock crossings
      - top
      -
+     -
+
+The synthesized figures are those that the sign-off runs tile-r05 and top-r04
+report. The top's count leaves out the tiles and the table macros. Sixteen
+tiles and the top come to 16 x 12,610 + 7,881 = 209,641 cells, against the
+336,000 of the plan, so a tile came to 63% of its planning figure and the top
+to 49%. The function is complete at S = 3, and no logic was removed or added
+to reach a size. The floorplan below is sized from these figures.
 
 Tile p (0 to 15) handles samples 3p, 3p + 1 and 3p + 2. It is instantiated
 without a parameter override and learns its position from the strap
@@ -82,7 +96,7 @@ constant input passes unchanged at every ``mu``.
   fraction bit.
 - The output has the input's LSB (unity gain). Its two extra bits hold the
   overshoot: y stays within -160 to 159, so the saturation to -512 to 511 never
-  acts, though it is built as the statement of work asks.
+  acts, though it is built as the specification asks.
 - The additions are 25 bits wide in the first step (at most 16,711,680) and
   20 bits in the second and third (at most 521,220 and 423,812).
 
@@ -91,9 +105,11 @@ Pipeline
 
 Block b is sampled at edge e0. Its results leave the J register at e12 and
 are sampled by the receiver at e13, which gives the interface's LATENCY of 13
-cycles for every sample. The statement of work allows 14, so one stage is in
+cycles for every sample. The specification allows 14, so one stage is in
 reserve for a path that placed timing shows. Using it changes LATENCY, and the
 interface, model and testbench with it.
+The built design did not need it, since both levels meet setup at SS in
+sign-off (runs tile-r05 and top-r04).
 
 .. list-table::
    :header-rows: 1
@@ -322,28 +338,52 @@ Insertion is at most 650 ps to every flop, measured flat across the
 hierarchy, so that the macro balances with the clock trees of the deskew block
 and the equalizer.
 
+The tile's ``clk`` pin is on its west edge at mid height, so both rows sit
+the same distance from the trunk. The top's tree starts at the ``clk`` port on
+the west edge, level with the central channel, and runs east along that
+channel as a binary tree with its buffers in the channels. Each leaf stands
+where the central channel crosses a column channel and drives the two tiles of
+that column. The top's own registers and the macros' ``rclk`` hang on a
+separate tree below the node that serves columns 0 and 1.
+
+The top's tree is balanced to the tiles' flops, not to their pins. Each tile
+pin is driven earlier by the tile's own insertion at that corner, and the
+top's flops and the macros' ``rclk`` are delayed to the same arrival. The tile's
+own tree is kept short to leave the top room to balance.
+
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
-   * - Share of the insertion at SS
-     - ps
-   * - ``clk`` port to the farthest tile's ``clk`` pin (top tree)
-     - 430
-   * - Tile ``clk`` pin to its flops (tile tree)
-     - 170
-   * - Margin
-     - 50
+   * - Arrival of ``clk``, ps
+     - SS
+     - FF
+   * - Tile ``clk`` pin to the tile's flops, mean (tile-r05)
+     - 138.5
+     - 84.4
+   * - Top's flops, mean (top-r04)
+     - 393.6
+     - 255.9
+   * - Tiles' flops, mean of each tile (top-r04)
+     - 387.3 to 394.2
+     - 254.7 to 260.0
+   * - Macros' ``rclk`` (top-r04)
+     - 393.5 to 395.7
+     - 254.6 to 257.1
+   * - Latest arrival at any flop (top-r04)
+     - 428.4
+     - 281.2
    * - Limit
      - 650
+     - 650
 
-The tile's ``clk`` pin is on its west edge at mid height, so both rows sit
-the same distance from the trunk. The top's tree runs from the ``clk`` port on
-the west edge along the central channel, with its buffers in the channels. It
-is balanced to the tiles' flops, not to their pins: each tile pin is driven
-earlier by the tile's own insertion at that corner, and the top's flops and
-the macros' ``rclk`` are delayed to the same arrival. Port registers at both
-levels must lie within 30 ps of their level's mean arrival.
+The tiles' figures at the top are the arrival at each tile's ``clk`` pin plus
+the tile's mean insertion from its timing views for that corner. Flat timing
+across the hierarchy will measure them directly, and has not run yet. The
+latest arrival leaves 221.6 ps of the 650 ps at SS. Port registers at both
+levels must lie within 5% of the period (33.9 ps) of their level's mean
+arrival. Sign-off measured 5.0 ps in the tile (tile-r05) and 2.9 ps in the top
+(top-r04) at SS.
 
 Crossings
 ---------
@@ -388,6 +428,12 @@ registers have no reset. Only the two flops in each reset synchronizer use an
 asynchronous reset, and they are not scanned. Under ``test_mode`` the
 synchronizer is bypassed, so that scan capture controls the reset.
 
+The bypass select is built from kit cells (an ``AO22x2`` and an ``INVx2``)
+inside ``fjc_reset_sync``. Written as RTL, it was merged by synthesis into an
+``OA222`` with a consensus term, which joined the raw ``presetn`` to the APB
+registers and the table's write enables while ``test_mode`` was low. The
+crossing check of run top-r03 found 210 such paths, and passed in top-r04.
+
 The minimum reset length of 40 ns (four ``pclk`` periods) covers the
 synchronizers, the crossing of each domain's reset state, and the flush of the
 delay pipeline and pre-skew to zero delays, which takes 13 core cycles (under
@@ -402,37 +448,48 @@ Full scan, with every clock gate on ``ICGx2_ASAP7_75t_L`` behind
 them would keep the tiles shifting through the capture pulse, and under full
 scan would shift pattern bits itself.
 
+Each tile has four chains of 747 flops, ``scan_in`` on its west edge and
+``scan_out`` on its east edge. Every chain leaves the tile through a lockup
+latch (``DLLx1_ASAP7_75t_L``) that holds the data for half a cycle, so that
+the tiles' separately built trees cannot break hold in shift. The chains of a
+row pass through its eight tiles by abutment. The RTL ties ``scan_out`` low,
+and the flow swaps in the scan flops and stitches the chains by location after
+a first placement. No chain ends on a synchronizer's first stage, and the four
+flops of the two reset synchronizers are not scanned.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 22 22
+   :widths: 10 40 18 16 16
 
    * - Chains
-     - Flops
+     - Contents
+     - Flops each
      - ``scan_in``
      - ``scan_out``
    * - 0 to 3
      - South row, tiles 0 to 7 in turn
+     - 5,976
      - west, into tile 0
      - east, from tile 7
    * - 4 to 7
      - North row, tiles 15 to 8 in turn
+     - 5,976
      - west, into tile 15
      - east, from tile 8
    * - 8 to 11
      - The top's ``clk`` flops
+     - 639, 638, 639, 638
      - west
      - east
    * - 12
      - The top's ``pclk`` flops
+     - 78
      - west
      - east
 
-Each tile has four chains, ``scan_in`` on its west edge and ``scan_out`` on
-its east edge, and the chains of a row pass through its eight tiles by
-abutment. A lockup latch at each tile output holds the data for half a cycle,
-so that the tiles' separately built trees cannot break hold in shift. The RTL
-ties ``scan_out`` low, and the flow inserts and stitches the chains. No chain
-ends on a synchronizer's first stage. The scan shift simulation flushes every
+The chain lengths are those of the routed tile of run tile-r05 and the routed
+top of run top-r04, as the project's floorplan check traces them. A row chain
+also passes eight lockup latches. The scan shift simulation flushes every
 chain, and then loads, gives one capture pulse and unloads, so that a late
 ``scan_en`` shows.
 
@@ -442,7 +499,8 @@ Floorplan
 All sixteen tiles are placed R0 in two folded rows of eight. Column c holds
 tile c in the south row and tile 15 - c above it, so logical neighbours abut,
 and the two ends of the ring meet in column 0. The top region lies at the
-west end.
+west end. The figures in this section are those of the routed tile of run
+tile-r05 and the routed top of run top-r04.
 
 Grid
 ----
@@ -450,90 +508,123 @@ Grid
 A tile origin must keep the tile's cells on the fin grid (27 nm) and the gate
 grid (54 nm), and its pins on the top's tracks on M4 to M7 (48 nm on M4 and
 M5, 64 nm on M6 and M7, so 192 nm in common). Tile origins therefore lie on a
-1.728 um grid, the least common multiple of the three. A grid of 0.192 um
-alone is not enough: a row pitch of 61.056 um is 2,261.33 fins and a column
-pitch of 58.176 um is 1,077.33 gates.
+1.728 um grid, the least common multiple of the three.
 
-Tile and pitches
-----------------
+Tile
+----
 
-The planning tile is 54.000 by 55.080 um (1,000 sites by 204 rows), which is
-2,974.3 um2 and holds 2,022.5 um2 of cells and taps at 68%. The first
-synthesis replaces it: the tile's area is its cell area over 0.68, with the
-width a multiple of 0.054 um, the height a multiple of 0.270 um and the aspect
-near 1:1. The pitches follow from the tile:
+The first synthesis gave 1,908.6 um2 of cells. The scan flops add 217.8 um2,
+a buffer at every port 66.1 um2, and the taps about 651 cells, which fills
+64.4% of the core below. The clock tree, hold buffers and repair then add
+about 6% (run tile-r04 went from 68.0% at the floorplan to 71.9% routed), so
+the core is sized to start near 64% and to end near 68%.
 
-- Column pitch: the smallest multiple of 1.728 um that leaves a channel of at
-  least 4 um. For the planning tile, 34 steps give 58.752 um and a channel of
-  4.752 um.
-- Row pitch: the smallest multiple of 1.728 um that leaves at least 7 um for
-  the central channel, which carries the clock trunk and the broadcast nets.
-  36 steps give 62.208 um and a channel of 7.128 um.
+- Core: 1,086 sites by 217 rows, 58.644 by 58.590 um (3,436.0 um2), close to
+  square.
+- Die: 58.644 by 59.130 um. One empty row height above and below the core
+  lets the vertical supply straps end short of the north and south pins.
+- Routed (tile-r05): 14,590 cells without taps and fill, 2,308.2 um2, and a
+  utilization of 67.7% with the taps.
 
-Both channels are under the statement of work's 10 um.
+The floorplan stage stops when a netlist would fill the fixed core outside 61
+to 67%, because the top's floorplan rests on the tile's outline.
 
-Die and top region
-------------------
+Pitches and die
+---------------
+
+The column pitch is the smallest multiple of 1.728 um that leaves a channel
+of at least 4 um, and the row pitch the smallest that leaves at least 6 um for
+the central channel, which carries the clock trunk and the broadcast nets.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Extent (planning figures)
+   * - Extent
      - um
-   * - Top region width
-     - 55.296
-   * - Channel between the top region and column 0
-     - 5.184
-   * - Eight columns (7 x 58.752 + 54.000)
-     - 465.264
+   * - Top region (26 grid steps)
+     - 44.928
+   * - Eight columns (7 x 63.936 + 58.644)
+     - 506.196
    * - East strip
-     - 5.184
+     - 3.456
    * - **Die width**
-     - **530.928**
-   * - South strip for port buffers
-     - 5.184
-   * - Two rows (62.208 + 55.080)
-     - 117.288
-   * - North strip for port buffers
-     - 5.184
-   * - **Die height**
-     - **127.656**
+     - **554.580**
+   * - South strip
+     - 3.456
+   * - Two rows (65.664 + 59.130)
+     - 124.794
+   * - North strip
+     - 3.510
+   * - **Die height** (488 row heights)
+     - **131.760**
 
-The outline is 4.16:1. Column 0 starts at x = 60.480 um and the south row at
-y = 5.184 um, both on the 1.728 um grid.
+- Column pitch 63.936 um (37 steps), which leaves channels of 5.292 um.
+- Row pitch 65.664 um (38 steps), which leaves a central channel of
+  6.534 um.
+- Column 0 starts at x = 44.928 um, the south row at y = 3.456 um and the
+  north row at y = 69.120 um, all on the 1.728 um grid.
+- The outline is 4.21:1.
 
-Macros 0 to 3 stand along the south side of the top region and macros 4 to 7
-along its north side, each 8.36 by 33.6 um. They form facing pairs (MY beside
-R0) whose pins, all on one long edge, face a common channel of about 6 um,
-which has room for the hold buffers that the macro inputs need. The formation
-adders and the pre-skew lines fill the band of about 46 um between the two
-sets, and end at the region's east edge, where the south bus leaves for tile 0
-and the north bus for tile 15.
+Both channels are under the specification's 10 um, and the project's channel
+check finds every origin on the grid. The strips hold the port buffers. The
+standard-cell rows stop one row height short of the south and north die
+edges. A rail on the die's edge lies half outside it, the grid places no vias
+there, and the cells of the edge rows then hang on a bare M2 rail (2.22% of
+static drop in run top-r03).
+
+Top region
+----------
+
+The eight macros are 8.36 by 33.6 um each. Macros 0 to 3 stand along the
+south edge of the top region and macros 4 to 7 along its north edge, both
+rows flush with the die's edge. Each row holds two facing pairs (MY beside
+R0) whose pins, all on one long edge, face a shared pin channel of 4.546 um
+(4.536 um rounded up to the site grid), which has room for the hold buffers
+that the macro inputs need. The pinless
+backs of the two pairs stand 0.766 um apart. Every macro has a halo of
+0.54 um.
+
+- The macros of a row stand at x = 0, 12.906, 22.032 and 34.938 um.
+- The second pair starts on the 0.432 um grid common to the sites and the M2
+  to M5 tracks, so that both pairs meet the tracks alike. Placed on the site
+  grid alone, its pins left the router 1,553 violations (run top-r01).
+- A row of macros with its halos is 44.378 um wide, which sets the width of
+  the region at 44.928 um.
+
+The formation adders and the pre-skew lines fill the band between the two
+macro rows, and end at the region's east edge, where the south bus leaves for
+tile 0 and the north bus for tile 15.
 
 Utilization
 -----------
 
-- **Tile:** the tile's cells and taps over its core, 68%.
+- **Tile:** the tile's cells and taps over its core, 68%. The project's check
+  reads 67.7% (tile-r05).
 - **Top:** the top's own cells over the free area of the top region, 62%. The
   free area is the region west of column 0 less the macros and their halos.
   The channels and strips hold only repeaters, ties and port buffers, and are
-  left out. The whole-die figure, which counts macros and tiles as used, would
-  read about 81% and says nothing about the top's own cells.
+  left out. The whole-die figure, which counts the macros and tiles as used,
+  reads 82.2% in sign-off (top-r04) and says nothing about the top's own
+  cells.
 
-With a halo of 1 um round each macro, the planning region of 55.296 by
-117.288 um (6,485.6 um2) less eight macros with halos (8 x 10.36 x 35.6 =
-2,950.5 um2) leaves 3,535.0 um2, which holds 2,191.7 um2 of cells at 62%. The
-top's cells need about 1,700 um2 before scan and repair, so the region has
-about 29% to grow.
+**The top misses its utilization target.** The region of 44.928 by 131.220 um
+less the eight macros with their halos leaves 3,395.4 um2, which holds
+1,599.4 um2 of the top's cells. That is 47.1% against the specification's 62%
+(project check on the routed top, run top-r04). The width of the region is
+set by the four macros and the two pin channels in a row, while the top's own
+cells, about half of the planned 16,000, would fill 62% of a region 36.7 um
+wide. The region cannot be narrower than its row of macros, and cells added
+only to fill it would serve no function. The miss stays open in the project's
+pending list with this figure.
 
 Pin plan
 --------
 
-Pins on the west and east edges are on M4 or M6, and pins on the north and
-south edges on M5. Every inter-tile and feedthrough pin has its partner on the
-same layer and track. With the tile origins on the grid above, that holds when
-these pairs share a coordinate inside the tile:
+Pins on the west and east edges of the tile are on M4, and pins on its north
+and south edges on M5. Every inter-tile and feedthrough pin has its partner
+on the same layer and track. With the tile origins on the grid above, that
+holds when these pairs share a coordinate inside the tile:
 
 .. list-table::
    :header-rows: 1
@@ -568,19 +659,22 @@ these pairs share a coordinate inside the tile:
      - x
 
 ``clk``, ``rst_n`` and ``blk_valid`` are on the west edge at mid height, with
-``tile_index``, ``scan_en`` and ``test_mode``. The ADC and feedthrough pins
-sit under the samples they carry.
+``tile_index``, ``scan_in``, ``scan_en`` and ``test_mode``. The ADC and
+feedthrough pins sit under the samples they carry. Every M5 track within two
+pitches of a vertical supply pair is left empty on both edges, because a pin
+beside a pair leaves its wire no room to turn (14 router violations in run
+tile-r01).
 
 At the top, the ADC pins of column c's two tiles lie on the south edge under
-column c, and the output pins of those tiles on the north edge above it. The
-south tile takes its own samples and carries the north tile's samples up
-through its feedthrough (``ft_in`` to ``ft_out``). The north tile carries the
-south tile's results up to the north edge the same way. Twelve of the 60
-feedthrough bits of a south tile are unused and tied. ``out_valid`` comes
-from tile 15. The delay word, the strobe, APB, clocks, resets, ``scan_in``,
-``scan_en`` and ``test_mode`` enter on the west edge, and ``scan_out`` leaves
-on the east edge. A project script counts the misaligned pins, and the target
-is zero.
+column c, and the output pins of those tiles on the north edge above it, all
+on M5. The south tile takes its own samples and carries the north tile's
+samples up through its feedthrough (``ft_in`` to ``ft_out``). The north tile
+carries the south tile's results up to the north edge the same way. Twelve of
+the 60 feedthrough bits of a south tile are unused and tied. ``out_valid``
+comes from tile 15. The delay word, the strobe, APB, clocks, resets,
+``scan_in``, ``scan_en`` and ``test_mode`` enter on the west edge on M4, and
+``scan_out`` leaves on the east edge on M4. The project's alignment script
+counts 0 misaligned pins in 4,974 connections between tiles (top-r04).
 
 Timing budgets
 ==============
@@ -588,46 +682,77 @@ Timing budgets
 Budgets count from the mean clock arrival at the registers of the level. The
 top's tree is balanced to the tiles' flops, so a tile's budgets and the top's
 meet on one arrival. A cycle leaves 677.9 - 20 = 657.9 ps for logic, wires and
-setup. Delays given as "estimate" are for LVT at SS before the 5% derate.
+setup. Every minimum delay is 0, so each side closes hold alone as though the
+data reached the pin at the mean clock arrival. The sender's own clock to
+output at FF covers the skew between two tiles, and flat timing across the
+hierarchy at FF is to check it. The same budgets hold in ``shift``, where the
+10 ns period leaves them far from binding.
 
-Exchange and delay bus
-----------------------
-
-The path runs from the sender's register through a buffer, its pin, a channel
-of at most 7.128 um and the receiver's buffer to the 4:1 select and the C
-register (the delay-bus hop has no select).
+Tile budgets
+------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 45 20 35
 
-   * - Segment
+   * - Port
      - Budget (ps)
-     - Estimate (ps)
-   * - Sender, clock to pin (output delay 345)
-     - 312.9
-     - 130
-   * - Channel and skew between the two tiles' flops
-     - 32.1
-     - 10
-   * - Receiver, pin to setup (input delay 345)
-     - 312.9
-     - 125
-   * - Uncertainty
-     - 20
-     -
-   * - Cycle
-     - 677.9
-     -
+     - Mode
+   * - ``xw_in``, ``xe_in``, ``xn_in``, ``xs_in``, ``dly_in``
+     - in 270
+     - both
+   * - ``xw_out``, ``xe_out``, ``xn_out``, ``xs_out``, ``dly_out``
+     - out 400
+     - both
+   * - ``adc_data``
+     - in 415
+     - both
+   * - ``out_data``, ``out_valid``
+     - out 450
+     - both
+   * - ``ft_in`` to ``ft_out``
+     - at most 100
+     - both (combinational)
+   * - ``blk_valid``, ``rst_n``
+     - in 400
+     - both
+   * - ``scan_en``
+     - in 400
+     - held at 0 in ``func``, timed in ``shift``
+   * - ``test_mode``
+     - in 400
+     - held at 0 in ``func`` and 1 in ``shift``
+   * - ``tile_index``
+     - at most 677.9
+     - both (static, no hold check)
+   * - ``scan_in``
+     - in 470
+     - both
+   * - ``scan_out``
+     - out 200
+     - both
 
-The exchange is the path the statement of work names as the main risk, so
-each side keeps more than twice its estimate.
+Exchange and delay bus
+~~~~~~~~~~~~~~~~~~~~~~
+
+The path runs from the sender's register through its output buffer, its pin,
+a channel of 5 to 7 um and the receiver's input buffer to the 4:1 edge select
+and the C register. The delay-bus hop is the same path without the select. An
+output budget and its partner's input budget fit one cycle when their sum is
+at least 657.9 ps plus the channel, for which we allow 12 ps (about 3 ps on
+M5). The sender gets 400 ps out and keeps 257.9 ps for its clock to output
+and buffer. The receiver gets 270 ps in and keeps 387.9 ps for its buffer, the
+select and setup. The sum is 670 ps, which leaves the channel 12.1 ps. The
+receiver has the larger share because the exchange is the path that the
+specification names as the main risk, and the select sits on its side.
 
 Feedthroughs and ports
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The ADC path to a north tile passes the south tile's feedthrough, and the
-output path of a south tile passes the north tile's.
+output path of a south tile passes the north tile's. The top keeps 40 ps on
+each side for its LVT port buffer in the edge strip and its wire to the tile
+pin, the feedthrough gets 100 ps and the row channel 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -638,13 +763,13 @@ output path of a south tile passes the north tile's.
    * - Outside (ADC input delay)
      - 270
    * - South strip port buffer and wire to the south tile
-     - 60
+     - 40
    * - South tile feedthrough
-     - 115
+     - 100
    * - Row channel
-     - 10
+     - 5
    * - North tile, pin to the A register's setup
-     - 202.9
+     - 242.9
    * - Uncertainty
      - 20
    * - Cycle
@@ -657,13 +782,13 @@ output path of a south tile passes the north tile's.
    * - Output path of a south tile
      - ps
    * - J register, clock to the ``out_data`` pin
-     - 142.9
+     - 207.9
    * - Row channel
-     - 10
+     - 5
    * - North tile feedthrough
-     - 115
+     - 100
    * - North strip port buffer and wire to the pin
-     - 85
+     - 40
    * - Outside (output delay)
      - 305
    * - Uncertainty
@@ -671,79 +796,48 @@ output path of a south tile passes the north tile's.
    * - Cycle
      - 677.9
 
-The J register clock to output with a port load is about 95 ps and the buffer
-after it about 35 ps, which leaves 13 ps. That is why the J registers sit at
-the tile's north edge, and why the feedthrough and port buffers on these paths
-are LVT. The feedthrough estimate is 105 ps.
+- ``adc_data`` in 415 = 270 + 40 + 100 + 5, the north tile's case. A south
+  tile sees only 310.
+- ``out_data`` and ``out_valid`` out 450 = 305 + 40 + 100 + 5, the south
+  tile's case. A north tile needs only 345. The J registers sit in a strip of
+  rows at the tile's north edge, and the feedthrough and port buffers on these
+  paths are LVT.
+- ``ft_in`` to ``ft_out`` is a plain delay bound of 100 ps with no clocked
+  budget. The same bits carry ADC samples in a south tile and results in a
+  north tile, and one pair of input and output delays would need at least 310
+  in and 345 out, which leaves the feedthrough 2.9 ps. The worst feedthrough
+  at SS is 61.2 ps (tile-r05).
 
-Broadcasts
-----------
+Broadcasts and strap
+~~~~~~~~~~~~~~~~~~~~
 
 ``blk_valid`` and the synchronized ``rst_n`` leave registers in the top and
 reach all sixteen tiles in one cycle, up to about 470 um away, through
-buffered nets. We give the top 420 ps from its clock to the farthest tile pin,
-and the tile keeps 237.9 ps for its own fanout and setup. ``tile_index`` is a
-strap tied at the top and is timed as an input at 0 ps. In ``shift``,
-``scan_en`` arrives at the top's pin at 3 ns, and we give it 2 ns to reach
-every tile pin, which leaves the tile 4.98 ns for its own tree.
+buffered nets. The top's clock to output (about 60 ps) and eight to ten
+repeaters come to about 300 ps, so the tile takes 400 ps in and keeps
+257.9 ps for its own fanout and setup. ``scan_en`` and ``test_mode`` carry the
+same figure. The functional mode holds both at 0 by case analysis, and the
+shift mode holds ``test_mode`` at 1 and times ``scan_en`` against the 10 ns
+period.
 
-Scan ports of a tile (shift)
-----------------------------
+``tile_index`` is tied at the top and never changes while the clock runs. It
+has a bound of one functional period with the clock latency ignored, so that
+the strap settles within a cycle of power-up, and no hold check. It is listed
+as a static crossing in the tile's sign-off configuration. A clocked budget
+made the strap decode the worst path of the tile for a signal that never
+changes.
 
-The lockup latch at ``scan_out`` opens at the falling edge, 5 ns into the
-cycle. With an output delay of 4.4 ns the tile must drive ``scan_out`` by 5.58
-ns, and with an input delay of 5.6 ns on ``scan_in`` it keeps 4.38 ns to its
-first flop. That leaves 20 ps for the channel between tiles.
+Scan ports
+~~~~~~~~~~
 
-Tile budgets
-------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 15 40
-
-   * - Port
-     - Budget (ps)
-     - Mode
-   * - ``xw_in``, ``xe_in``, ``xn_in``, ``xs_in``, ``dly_in``
-     - in 345
-     - ``func``
-   * - ``xw_out``, ``xe_out``, ``xn_out``, ``xs_out``, ``dly_out``
-     - out 345
-     - ``func``
-   * - ``adc_data``
-     - in 455
-     - ``func``
-   * - ``out_data``, ``out_valid``
-     - out 515
-     - ``func``
-   * - ``ft_in`` to ``ft_out``
-     - at most 115
-     - ``func`` (combinational)
-   * - ``blk_valid``, ``rst_n``
-     - in 420
-     - ``func``
-   * - ``tile_index``
-     - in 0
-     - both
-   * - ``scan_en``
-     - in 5,000
-     - ``shift``
-   * - ``test_mode``
-     - none
-     - held at 0 in ``func`` and 1 in ``shift``
-   * - ``scan_in``
-     - in 5,600
-     - ``shift``
-   * - ``scan_out``
-     - out 4,400
-     - ``shift``
-
-Every minimum delay is 0, so each side closes hold alone as though the data
-reached the pin at the mean clock arrival. The sender's own clock to output at
-FF covers the skew between two tiles, and flat timing across the hierarchy at
-FF checks it. The ``adc_data`` budget covers the south tile too, whose pins
-are reached 125 ps earlier.
+The previous tile's lockup latch opens at the falling edge, 339 ps into the
+cycle. The latch, its output buffer and the channel come to about 440 ps
+after the mean arrival, so ``scan_out`` gets 200 ps out, and ``scan_in`` 470
+ps in, which adds up to 670 ps as for the other tile-to-tile paths. The first
+flop of a chain then keeps room for the hold buffers that its input needs at
+FF. The earlier split of 520 in and 150 out left no such room, and hold missed
+by 0.4 ps after global route (run tile-r02). In sign-off the latch path keeps
+38.3 ps at SS (tile-r05).
 
 Top ports
 ---------
@@ -758,46 +852,89 @@ is why both are registered first.
 Power and threshold voltage
 ===========================
 
-- Tiles have M1 and M2 rails and straps up to M6, with their supply pins on
-  M6. The top drops M7 straps onto the tiles' M6 straps and carries power on
-  an M8 and M9 mesh, with its pins on M9.
-- The statement of work allows a static IR drop of 2% on each rail. The drops
-  of the two levels add, so we give 0.5% to the tile and 1.5% to the top.
-  Each table macro counts as 2 mW.
-- Cells are LVT first, RVT where timing allows, and SLVT only where needed. A
-  project script holds SLVT to 28% of each level's cells.
+The specification allows a static IR drop of 2% on each rail. The drops of
+the two levels add, so we give 0.5% to the tile and 1.5% to the top. Each
+table macro counts as 2 mW.
+
+- **Tile:** rails on M1 and M2 under every row, vertical M5 strap pairs every
+  2.7 um (the first 1.35 um in from the edge) and horizontal M6 pairs every
+  5.4 um. The M6 straps are the tile's only supply pins. The 18 nm rails are
+  the weak part of the grid, so the M5 pairs stand close: at 5.4 um the rails
+  under the clock tree's root buffers dropped 0.70% (run tile-r03).
+- **Top:** rails on M1 and M2 joined straight to M7 straps, so that M3 to M6
+  stay free for signals. The M7 straps (0.544 um wide) repeat nine to a tile
+  column on whole M7 tracks, 7.104 um apart, with one in the middle of each
+  channel between columns, and land on the tiles' M6 straps. A strap at a
+  tile's edge would bring its via stack's M4 pads beside the tile's M4 pins.
+  M8 and M9 form a mesh of 1.6 um straps at a pitch of 10.8 um, and the supply
+  pins are the M9 straps.
+- The via arrays from the rails to M7 and from M6 to M7 use a cut pitch of
+  0.078 um, because the default arrays stand 34 nm apart against the 45 nm
+  that the V6 rule asks.
+
+Cells are LVT first, RVT where timing allows, and SLVT only where needed. A
+project script holds SLVT to 28% of each level's cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Tile (tile-r05)
+     - Top (top-r04)
+     - Limit
+   * - Static drop, worst rail
+     - 0.39%
+     - 1.33% (estimate)
+     - 0.5% and 1.5%
+   * - SLVT share of the cells
+     - 6.2% (899 of 14,590)
+     - 7.4% (997 of 13,542)
+     - 28%
+
+The top's drop rests on the 2 mW assumed for each table macro, whose views
+give no power of their own, so it is an estimate.
 
 Sizes
 =====
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 30 25
+   :widths: 34 22 22 22
 
    * - Figure
-     - Value
+     - Planned
+     - Built
      - Source
-   * - Tile cells
+   * - Tile cells, synthesized
      - 20,000
-     - planning figure
-   * - Top cells, own
+     - 12,610
+     - tile-r05
+   * - Top cells, own, synthesized
      - 16,000
-     - planning figure
-   * - All cells
+     - 7,881
+     - top-r04
+   * - All cells, synthesized
      - 336,000
-     - planning figure
+     - 209,641
+     - both
    * - Tile outline
      - 54.000 x 55.080 um
-     - planning figure
+     - 58.644 x 59.130 um
+     - tile-r05
    * - Column and row pitch
      - 58.752 and 62.208 um
-     - planning figure
-   * - Top region
-     - 55.296 x 117.288 um
-     - planning figure
+     - 63.936 and 65.664 um
+     - top-r04
+   * - Top region width
+     - 55.296 um
+     - 44.928 um
+     - top-r04
    * - Die
      - 530.928 x 127.656 um
-     - planning figure
+     - 554.580 x 131.760 um
+     - top-r04
    * - Table macros
+     - 8 x 128 x 64 bits
      - 8 x 128 x 64 bits
      - fixed
