@@ -579,11 +579,10 @@ Top region
 The eight macros are 8.36 by 33.6 um each. Macros 0 to 3 stand along the
 south edge of the top region and macros 4 to 7 along its north edge, both
 rows flush with the die's edge. Each row holds two facing pairs (MY beside
-R0) whose pins, all on one long edge, face a shared pin channel of 4.546 um
+R0) whose pins, all on one long edge, face a common pin channel of 4.546 um
 (4.536 um rounded up to the site grid), which has room for the hold buffers
-that the macro inputs need. The pinless
-backs of the two pairs stand 0.766 um apart. Every macro has a halo of
-0.54 um.
+that the macro inputs need. The pinless backs of the two pairs stand 0.766 um
+apart. Every macro has a halo of 0.54 um.
 
 - The macros of a row stand at x = 0, 12.906, 22.032 and 34.938 um.
 - The second pair starts on the 0.432 um grid common to the sites and the M2

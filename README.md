@@ -25,7 +25,7 @@ rests on their typical-only view with a 10% derate, so those paths and the macro
 | Hold WNS (FF) | >= 0 | +8.4 ps | +8.2 ps |
 | Throughput (testbench) | 48 samples/cycle | 48 | 48 |
 | Latency | <= 14 cycles, equal | 13 (testbench) | 13 |
-| Static IR drop | 0.5% tile, 1.5% top | 0.39% | 1.33% |
+| Static IR drop | 0.5% tile, 1.5% top | 0.39% | 1.33% (estimate: 2 mW assumed per table macro) |
 | SLVT share | <= 28% | 6.2% | 8.1% |
 | Utilization (project check, routed) | 68% tile, 62% top | 67.7% | 47.1% (open) |
 | Channels between tiles | <= 10 um | | 5.292 and 6.534 um |
