@@ -32,7 +32,7 @@ FORCE:
 .NOTINTERMEDIATE: build/%/2_floorplan.key build/%/2_floorplan.odb build/%/3_pdn.key build/%/3_pdn.odb \
   build/%/4_scan.key build/%/4_scan.odb build/%/5_place.key build/%/5_place.odb build/%/5_place.def \
   build/%/6_cts.key build/%/6_cts.odb build/%/7_global_route.key build/%/7_global_route.odb \
-  build/%/8_route.key build/%/8_route.odb build/%/9_final.key build/%/final.odb build/%/final.def build/%/final.v \
+  build/%/8_route.key build/%/8_route.odb build/%/9_final.key build/%/9_final.done build/%/final.odb build/%/final.def build/%/final.v \
   build/%/final.spef build/%/final_timing.txt build/%/final.gds build/%/final.png \
   build/%/10_views_ss.key build/%/10_views_ss.done build/%/10_views_tt.key build/%/10_views_tt.done \
   build/%/10_views_ff.key build/%/10_views_ff.done
@@ -98,8 +98,13 @@ build/%/8_route.odb: build/%/8_route.key
 build/%/9_final.key: build/%/8_route.odb FORCE
 	$(call refresh_key,$@,$< $(call layout_dir,$*)/setup.tcl $(call layout_dir,$*)/final.tcl $(call layout_sdc,$*))
 
-build/%/final.odb build/%/final.def build/%/final.v: build/%/9_final.key
+# The stage writes three files, so a marker stands for the run. A rule with three targets was
+# run again whenever a later goal reached it through another of its files.
+build/%/9_final.done: build/%/9_final.key
 	$(call run_layout,$*,final,9_final)
+	@touch $@
+
+build/%/final.odb build/%/final.def build/%/final.v: build/%/9_final.done ;
 
 # The DEF is merged with the kit's cell layouts by the flow's own stream script, which finds the
 # LEF files through a technology file written beside the DEF.
