@@ -50,6 +50,14 @@ build/fjc_top/8_route.key: build/fjc_top/7_global_route.odb FORCE
 build/fjc_top/9_final.key: build/fjc_top/8_route.odb FORCE
 	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/final.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
 
+# TOP VIEWS
+# These stand in for the generic view keys of flow.mk. Each corner's model of the top reads
+# the tile's model of that corner, so the tile's views go into the keys.
+top_view_keys := $(foreach corner,ss tt ff,build/fjc_top/10_views_$(corner).key)
+
+$(top_view_keys): build/fjc_top/10_views_%.key: build/fjc_top/final.odb build/fjc_top/final.spef $(top_tile_done) FORCE
+	$(call refresh_key,$@,$< build/fjc_top/final.spef flow/top/setup.tcl flow/top/views.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+
 # TOP STREAM
 # The top's DEF is merged with the tile's layout and the kit's cells by a script of
 # the top's own, which keeps the tile's vias apart from the top's and every kit cell
