@@ -11,10 +11,12 @@ include tools/eq.mk
 include tools/sim.mk
 
 .DEFAULT_GOAL := help
-.PHONY: readme-picture help model bench mutants layout place early checks check-scripts eq ci signoff views
+.PHONY: readme-picture help model bench mutants layout place early checks check-scripts eq ci signoff views \
+  flat own pin-orders check-pin-orders handoff
 
 help:
-	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | ci | signoff | views"
+	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | views"
+	@echo "make pin-orders | check-pin-orders | handoff"
 
 # REFERENCE MODEL
 model:
@@ -26,8 +28,8 @@ model:
 # FUNCTION
 # Each run gets a folder of its own, because a sign-off run empties its folder first.
 bench:
-	signoff run signoff/fjc_top.toml --only lock,design,bench --out build/signoff/fjc_top.bench
-	signoff run signoff/fjc_tile.toml --only lock,design,bench --out build/signoff/fjc_tile.bench
+	signoff run signoff/fjc_top.toml --only lock,design,bench,coverage --out build/signoff/fjc_top.bench
+	signoff run signoff/fjc_tile.toml --only lock,design,bench,coverage --out build/signoff/fjc_tile.bench
 
 mutants:
 	signoff run signoff/fjc_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_top.mutants
@@ -42,7 +44,7 @@ early: build/fjc_tile/5_place.def build/fjc_top/5_place.def
 	signoff run signoff/fjc_tile.toml --early build/fjc_tile/5_place.def --out build/signoff/fjc_tile.early
 	signoff run signoff/fjc_top.toml --early build/fjc_top/5_place.def --out build/signoff/fjc_top.early
 
-views: fjc_tile-views
+views: fjc_tile-views fjc_top-views
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure: pin alignment, channels,
@@ -66,6 +68,42 @@ checks: $(TILE_DEF) $(TOP_DEF)
 	$(OWN) top_slvt $(PYTHON) scripts/check_slvt.py --def $(TOP_DEF)
 	$(OWN) top_floorplan $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_DEF) --lef $(TILE_LEF) --chains 13
 
+# FLAT TIMING
+# Both levels' final netlists and parasitics in one timer session, for each mode and corner.
+# A session takes about 10 GB, so no more than two run side by side.
+FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+flat_inputs := scripts/flat_timing.tcl constraints/fjc_top_func.sdc constraints/fjc_top_shift.sdc \
+  build/fjc_tile/final.v build/fjc_tile/final.spef build/fjc_top/final.v build/fjc_top/final.spef
+
+build/flat/%/pass: $(flat_inputs)
+	@mkdir -p $(@D) && rm -f $@
+	@echo "flat timing, $*"
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call uppercase,$(word 2,$(subst _, ,$*))) \
+	  sta -threads 4 -no_init -exit scripts/flat_timing.tcl > $(@D)/flat_timing.log 2>&1 \
+	  || { grep -E '^(FAILED|FLAT TIMING)' $(@D)/flat_timing.log; tail -5 $(@D)/flat_timing.log; exit 1; }
+	@grep -q '^FLAT TIMING .*: PASS$$' $(@D)/flat_timing.log || { tail -5 $(@D)/flat_timing.log; exit 1; }
+	@touch $@
+
+uppercase = $(shell echo $(1) | tr a-z A-Z)
+.NOTINTERMEDIATE: build/flat/%/pass
+flat: $(foreach run,$(FLAT_RUNS),build/flat/$(run)/pass)
+
+# PIN ORDERS
+# The committed pin order of each level is written from its final layout. The check writes
+# it again under build and compares.
+PIN_ORDERS := doc/pins
+pin_order = $(PYTHON) scripts/pin_order.py --def build/$(1)/final.def$(if $(filter fjc_top,$(1)), --lef $(TILE_LEF))
+
+pin-orders: $(TILE_DEF) $(TOP_DEF) $(TILE_LEF)
+	mkdir -p $(PIN_ORDERS)
+	$(call pin_order,fjc_tile) --out $(PIN_ORDERS)/fjc_tile_pins.csv
+	$(call pin_order,fjc_top) --out $(PIN_ORDERS)/fjc_top_pins.csv
+
+check-pin-orders: $(TILE_DEF) $(TOP_DEF) $(TILE_LEF)
+	mkdir -p build/pin_orders
+	$(call pin_order,fjc_tile) --out build/pin_orders/fjc_tile_pins.csv --check $(PIN_ORDERS)/fjc_tile_pins.csv
+	$(call pin_order,fjc_top) --out build/pin_orders/fjc_top_pins.csv --check $(PIN_ORDERS)/fjc_top_pins.csv
+
 # EQUIVALENCE OF THE LAST NETLIST OF EACH LEVEL
 eq: fjc_tile-eq-final fjc_top-eq-final
 
@@ -74,9 +112,42 @@ ci: model check-scripts bench mutants layout early checks eq
 	@echo "ci: all steps passed"
 
 # WHOLE SIGN-OFF
+# The command judges each level, and the project's own scripts cover the rest: the
+# floorplan checks, flat timing, scan shift and four-state reset simulation on the final
+# netlists, equivalence and the pin orders. Every step runs, and the target fails at the
+# end if any of them failed.
+own: checks flat fjc_tile-scan-sim fjc_top-scan-sim reset-x-rtl reset-x-final eq check-pin-orders
+
 signoff: layout views
-	signoff run signoff/fjc_tile.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/fjc_top.toml -j $(SIGNOFF_CORES)
+	@status=0; \
+	signoff run signoff/fjc_tile.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/fjc_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k own -j 2 || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
+	echo "signoff: both levels and the own checks ran; see each verdict above"
+
+# HAND-OFF
+# Each level's layout, abstract, timing views, netlist, parasitics, constraints and pin order
+# go to build/handoff/<level> with a list of their checksums. The pin orders must match the
+# layout that is handed off.
+HANDOFF := build/handoff
+handoff_inputs = build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef \
+  $(foreach corner,ss tt ff,build/$(1)/10_views_$(corner).done)
+
+define collect_handoff
+rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
+cp build/$(1)/views/$(1).lef $(foreach corner,ss tt ff,build/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+cp $(foreach corner,ss tt ff,build/$(1)/views/$(1)_view_$(corner).sdc) $(HANDOFF)/$(1)/
+cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PIN_ORDERS)/$(1)_pins.csv $(HANDOFF)/$(1)/
+cd $(HANDOFF)/$(1) && sha256sum * > MANIFEST.sha256
+endef
+
+handoff: check-pin-orders $(call handoff_inputs,fjc_tile) $(call handoff_inputs,fjc_top)
+	$(call collect_handoff,fjc_tile)
+	$(call collect_handoff,fjc_top)
 
 # README PICTURE
 # The README's picture of the routed top is this target's output, committed.

@@ -109,35 +109,78 @@ Pins
 
 North and south pins are on M5, and west and east pins on M4. The outline
 and the pin plan are in Plumbago-FJC plan, sections Pitches and die and Pin
-plan. The pin order files that the layout scripts write give
-every pin's position, and the deskew block and equalizer should follow them to
-keep the bus short.
+plan. The pin order files (section Hand-off) give every
+pin's position, and the deskew block and equalizer should follow them to keep
+the bus short.
 
-Hand-off views
-==============
+Hand-off
+========
 
-The Makefile builds these views of ``fjc_top`` and ``fjc_tile`` from a clean
-checkout:
+``make handoff`` builds whatever is missing or out of date from the checkout
+and collects the files below into ``build/handoff/fjc_top`` and
+``build/handoff/fjc_tile``. Each folder also holds ``MANIFEST.sha256``, the
+checksums of every file in it. The chip places ``fjc_top``, whose GDS already
+contains the tiles. The tile's own files come with it for hierarchical timing
+and for checks inside the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
-   * - View
+   * - File (top shown)
      - Contents
-   * - GDS
-     - Merged layout, with the tiles and the table macros
-   * - LEF
-     - Abstract with pins, blockages and the M9 supply pins
-   * - Liberty
-     - Timing at SS (0.63 V, 100 C) and at FF
-   * - Netlist
-     - Final Verilog netlist with scan inserted
-   * - SPEF
-     - Extracted parasitics
-   * - SDC
-     - Constraints for the functional and shift modes
+   * - ``fjc_top.gds``
+     - Merged layout. The table macros are empty cells, because the kit has
+       no layout for them.
+   * - ``fjc_top.lef``
+     - Abstract of the die, 554.580 by 131.760 um, with every port. M1 to M8
+       are closed over the whole block, and M9 is closed between the supply
+       straps, which are the ``VDD`` and ``VSS`` pins. The tile's abstract
+       leaves its M6 supply straps open in the same way.
+   * - ``fjc_top_ss.lib``, ``fjc_top_tt.lib``, ``fjc_top_ff.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C). Each corner is written in a session of its own, from the
+       final SPEF and the tiles' models of the same corner.
+   * - ``fjc_top_view_ss.sdc`` and the TT and FF copies
+     - The functional constraints that the models were written with
+   * - ``fjc_top.v``
+     - Final netlist with the scan chains, without tap and fill cells
+   * - ``fjc_top.spef``
+     - Parasitics of the level's own nets. The tiles' wires are inside their
+       models.
+   * - ``fjc_top_func.sdc``, ``fjc_top_shift.sdc``
+     - Constraints of the functional and scan shift modes, as signed off
+   * - ``fjc_top_pins.csv``
+     - Pin order, as committed in ``doc/pins``
+
+The models leave out the input driver and the design-wide 5% derate, because
+the level above applies its own. The top's models keep the 10% on the table
+macros, which stands for their typical-only view. Every SDC file takes the
+reference point of the port budgets from the sign-off command's SDC helper,
+so a timer that reads them must load it too.
 
 The timing through the table macros rests on their typical-only view, so
 every figure that passes through them is an estimate. The README gives the
 state of sign-off.
+
+Pin orders
+----------
+
+``doc/pins/fjc_top_pins.csv`` and ``doc/pins/fjc_tile_pins.csv`` list every
+signal pin by edge, in order along the edge, with its direction, layer, the
+offset of its near side from the start of the edge and its width. South and
+north edges start at the west corner, west and east edges at the south
+corner. The supply pins are straps over the whole block and stand in the LEF
+only. ``scripts/pin_order.py`` writes the files from the final DEF
+(``make pin-orders``), and ``make check-pin-orders``, which ``make handoff``
+runs first, fails when they differ from the layout.
+
+The files follow the pin plan of Plumbago-FJC plan, section Pin plan. In the
+tile, each pin shares its offset with its partner on the opposite edge
+(``xw_in`` with ``xe_out``, ``adc_data`` with ``ft_out``, and so on), so that
+abutted tiles meet on one track. At the top, every ADC and output pin sits on
+the track of the tile pin that it connects to, at the column's origin plus
+the tile's offset. The bits of the two tiles of a column therefore alternate
+along the edge (``adc_data[720]``, ``adc_data[0]``, ``adc_data[721]`` and so
+on under column 0), and the pattern repeats at the column pitch of
+63.936 um.

@@ -90,8 +90,16 @@ expect floorplan/top_bad 1 "FIGURE pins_wrong_side 1" "FIGURE pins_wrong_layer 2
     "FIGURE macros_wrong_orientation 1" "FIGURE macro_pairs_not_facing 1" "FIGURE macros_without_keepout 2" \
     "FIGURE nets_above_top_layer 1" "FIGURE floorplan_problems 11" -- \
     scripts/check_floorplan.py --level top --def $cases/top_bad.def "${tile_lefs[@]}" --halo 0.5 --macros 4
+expect floorplan/top_lone_east 0 "FIGURE macro_pairs_not_facing 0" "FIGURE floorplan_problems 0" -- \
+    scripts/check_floorplan.py --level top --def $cases/top_lone_east.def "${tile_lefs[@]}" --halo 0.5 --macros 3
+expect floorplan/top_lone_west 1 "FIGURE macro_pairs_not_facing 1" "FIGURE floorplan_problems 1" -- \
+    scripts/check_floorplan.py --level top --def $cases/top_lone_west.def "${tile_lefs[@]}" --halo 0.5 --macros 3
 expect floorplan/unreadable_def 2 -- \
     scripts/check_floorplan.py --level tile --def $cases/unreadable.def
+
+# PIN ORDER
+expect pin_order/stale_file 1 "FIGURE pins 29" -- \
+    scripts/pin_order.py --def $cases/tile_good.def --check doc/pins/fjc_tile_pins.csv
 
 echo "$((total - failed)) of $total check tests as expected"
 [ "$failed" -eq 0 ]
