@@ -164,8 +164,15 @@ def check_macros(design, lef, level, args, problems):
     not_facing = 0
     for row in sorted(set(rows.values())):
         line = sorted((m for m in macros if rows[m.y] == row), key=lambda m: m.x)
+        # A row pairs its macros from the west. A last macro without a partner must turn its
+        # pins east, to the cells, since its west side is a partner's back.
         if len(line) % 2:
-            problems.append(f'macro row {row} holds {len(line)} macros, which do not pair')
+            lone = line[-1]
+            face = pins_face(design, lone, lef.macros[lone.master])
+            if face != 'east':
+                problems.append(f'macro {lone.name} stands alone at the east end of its row with pins on '
+                                f'the {face} edge, east expected')
+                not_facing += 1
         for west, east in zip(line[0::2], line[1::2]):
             faces = (pins_face(design, west, lef.macros[west.master]), pins_face(design, east, lef.macros[east.master]))
             if faces != ('east', 'west'):
