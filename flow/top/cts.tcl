@@ -81,6 +81,15 @@ proc tile_node {name columns input} {
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [expr {[$port_box xMax] + [database_units 1.0]}]
 set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
+# The middle macro pair stands behind the port, so the root goes to the pair's east side.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fjc_tile"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < $port_y && $port_y < [$box yMax]} {
+    set port_x [expr {max($port_x, [$box xMax] + [database_units 1.5])}]
+  }
+}
 set root [clock_buffer clk_root BUFx16f_ASAP7_75t_L $port_x $port_y $clock_net]
 
 set middle [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2}]

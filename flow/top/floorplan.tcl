@@ -39,9 +39,11 @@ set north_y [expr {$edge_strip + $row_pitch}]
 set die_height [on_step [expr {2 * $edge_strip + $row_pitch + $tile_height}] 0.270]
 
 # TABLE MACROS
-# Each row holds two facing pairs, and each pair shares one pin channel. The
-# pinless backs of the pairs stand close together. The rows are flush with the
-# die's edge, so that no short rows are left outside them.
+# Three macros stand along the south edge and three along the north edge, and
+# the last two stand as a pair at the middle of the west edge. A row of four
+# would set the region's width at 44 um, where the top's cells need only 38 at
+# the planned utilization. The first two macros of each row face each other
+# across a shared pin channel, and the third turns its pins east, to the cells.
 set macro_master [$db findMaster fakeregfile_128x64]
 set macro_width [microns [$macro_master getWidth]]
 set macro_height [microns [$macro_master getHeight]]
@@ -49,12 +51,12 @@ set halo 0.54
 set pin_channel 4.536
 set back_gap 0.432
 
-# The second pair starts on the 0.432 um grid common to the sites and the M2 to M5 tracks,
-# so that both pairs meet the tracks alike.
+# The third macro starts on the 0.432 um grid common to the sites and the M2 to
+# M5 tracks, so that it meets the tracks as the first does.
 set macro_x [list 0.0]
 lappend macro_x [on_step [expr {[lindex $macro_x end] + $macro_width + $pin_channel}] 0.054]
 lappend macro_x [on_step [expr {[lindex $macro_x end] + $macro_width + $back_gap}] 0.432]
-lappend macro_x [expr {[lindex $macro_x 2] + [lindex $macro_x 1]}]
+set macro_orient {MY R0 MY}
 set macro_row_width [expr {[lindex $macro_x end] + $macro_width}]
 
 # TOP REGION
@@ -104,18 +106,20 @@ foreach inst [$block getInsts] {
 }
 
 # PLACE MACROS
-# Macro m holds the entries of tiles 2m and 2m + 1, so macros 0 to 3 stand in
-# the south row and 4 to 7 in the north row. The even macro of a pair is
-# mirrored, so that its pins face those of its odd partner. The north row
-# stands on the M4 pitch, so that the macros' pins meet tracks.
+# Macro m holds the entries of tiles 2m and 2m + 1. Macros 0 to 2 stand in the
+# south row, 5 to 7 in the north row, and 4 and 3 in the middle pair, each
+# beside the tile row that it serves. Every row stands on the M4 pitch, so that
+# the macros' pins meet tracks.
 set north_macro_y [expr {floor(($die_height - $macro_height) / 0.048) * 0.048}]
+set middle_macro_y [expr {floor(($die_height - $macro_height) / 2 / 0.048) * 0.048}]
+set macro_slots {0 {0 0.0} 1 {1 0.0} 2 {2 0.0} 4 {0 middle} 3 {1 middle} 5 {0 north} 6 {1 north} 7 {2 north}}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   regexp {u_ram_([0-9]+)} [$inst getName] -> index
-  set x [lindex $macro_x [expr {$index % 4}]]
-  set y [expr {$index < 4 ? 0.0 : $north_macro_y}]
-  $inst setOrient [expr {$index % 2 == 0 ? "MY" : "R0"}]
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  lassign [dict get $macro_slots $index] slot row
+  set y [dict get [dict create 0.0 0.0 middle $middle_macro_y north $north_macro_y] $row]
+  $inst setOrient [lindex $macro_orient $slot]
+  $inst setLocation [expr {round([lindex $macro_x $slot] * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
   set margin [expr {round($halo * $dbu)}]
   odb::dbBox_create $inst $margin $margin $margin $margin
@@ -182,7 +186,8 @@ foreach bterm [$block getBTerms] {
 
 # West edge, between the macro rows. The clock enters level with the central
 # channel, where its trunk runs east. APB and its clock lie below it, the core
-# reset, the delay word and the test inputs above.
+# reset, the delay word and the test inputs above. The middle macro pair stands
+# behind these pins, so they are on M6, which runs over the macros.
 proc bus_ports {names} {
   set ports {}
   foreach name $names {
@@ -196,16 +201,17 @@ proc bus_ports {names} {
 proc place_west {ports start step} {
   set y $start
   foreach port $ports {
-    set track [expr {round(($y - 0.012) / 0.048) * 0.048 + 0.012}]
-    place_pin -pin_name $port -layer M4 -location [list 0.0 $track] -force_to_die_boundary
+    set track [expr {round(($y - 0.016) / 0.064) * 0.064 + 0.016}]
+    place_pin -pin_name $port -layer M6 -location [list 0.0 $track] -force_to_die_boundary
     set y [expr {$y + $step}]
   }
 }
 
-set west_pitch 0.288
+set west_pitch 0.256
 set below [bus_ports {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pslverr apb_pready apb_prdata}]
 set above [bus_ports {rst_n dly_valid dly_sync dly_word scan_en test_mode scan_in}]
-place_pin -pin_name clk -layer M4 -location [list 0.0 $clock_y] -force_to_die_boundary
+set clock_y [expr {round(($clock_y - 0.016) / 0.064) * 0.064 + 0.016}]
+place_pin -pin_name clk -layer M6 -location [list 0.0 $clock_y] -force_to_die_boundary
 place_west $below [expr {$clock_y - $west_pitch}] [expr {-$west_pitch}]
 place_west $above [expr {$clock_y + $west_pitch}] $west_pitch
 

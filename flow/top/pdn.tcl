@@ -18,10 +18,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STRAP PITCHES
 # Nine M7 pairs repeat exactly over each tile column, 111 M7 tracks apart, so
-# every tile meets the same straps and no strap drifts when it is snapped to
-# its track. One strap stands in the middle of each channel between columns:
-# a strap at a tile's edge brings its via stack's M4 pads beside the tile's
-# M4 pins. M8 and M9 carry power alone.
+# every tile meets the same straps. One pair stands in the middle of each
+# channel between columns, 23 tracks from strap to strap, so that the short
+# rows there reach both supplies and no via stack stands beside a tile's M4
+# pins. With the straps half a pitch apart, the snap widened the pitch to 112
+# tracks, and the straps drifted 0.576 um a column onto the tiles' edges. M8
+# and M9 carry power alone.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set columns {}
@@ -35,8 +37,10 @@ set columns [lsort -integer -unique $columns]
 set column_pitch [expr {double([lindex $columns 1] - [lindex $columns 0]) / $dbu}]
 set m7_pitch [expr {$column_pitch / 9}]
 set m7_width 0.544
+set m7_step [expr {23 * 0.064}]
+set m7_spacing [expr {$m7_step - $m7_width}]
 set channel_middle [expr {double([lindex $columns 1]) / $dbu - ($column_pitch - $tile_width) / 2}]
-set m7_offset [expr {fmod($channel_middle - $m7_width / 2, $m7_pitch)}]
+set m7_offset [expr {fmod($channel_middle - ($m7_step + $m7_width) / 2, $m7_pitch)}]
 set mesh_pitch 10.8
 
 # CORE GRID
@@ -45,7 +49,8 @@ set mesh_pitch 10.8
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+  -snap_to_grid
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -103,6 +108,30 @@ foreach net_name {VDD VSS} {
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# CHANNEL STRAPS
+# Each channel between columns must hold one VDD and one VSS strap, both at
+# least 1 um from the tiles.
+set margin [expr {round(1.0 * $dbu)}]
+set tile_dbu [expr {round($tile_width * $dbu)}]
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+  set low [expr {$west + $tile_dbu}]
+  foreach net_name {VDD VSS} {
+    set inside 0
+    set near 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+        if {[$box xMax] <= $low || [$box xMin] >= $east} continue
+        if {[$box xMin] >= $low + $margin && [$box xMax] <= $east - $margin} { incr inside } else { incr near }
+      }
+    }
+    if {$inside == 0 || $near > 0} {
+      error [format "channel at %.3f um: %d %s straps inside, %d within 1 um of a tile" \
+        [expr {double($low) / $dbu}] $inside $net_name $near]
+    }
+  }
+}
 
 # REPORT
 set taps 0
