@@ -108,7 +108,7 @@ check-pin-orders: $(TILE_DEF) $(TOP_DEF) $(TILE_LEF)
 eq: fjc_tile-eq-final fjc_top-eq-final
 
 # CONTINUOUS INTEGRATION
-ci: model check-scripts bench mutants layout early checks eq
+ci: model check-scripts bench mutants layout early checks check-pin-orders eq
 	@echo "ci: all steps passed"
 
 # WHOLE SIGN-OFF

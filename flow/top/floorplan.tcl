@@ -44,17 +44,24 @@ set die_height [on_step [expr {2 * $edge_strip + $row_pitch + $tile_height}] 0.2
 # would set the region's width at 44 um, where the top's cells need only 38 at
 # the planned utilization. The first two macros of each row face each other
 # across a shared pin channel, and the third turns its pins east, to the cells.
+# The channel is at least 6.652 um, wider than the 4.536 um that the hold buffers need,
+# so that no M7 strap crosses the end of a macro's supply bars. A strap there
+# leaves a clipped via stack whose M5 pad broke M5.W.3 (248 markers in run
+# top-r05).
 set macro_master [$db findMaster fakeregfile_128x64]
 set macro_width [microns [$macro_master getWidth]]
 set macro_height [microns [$macro_master getHeight]]
 set halo 0.54
-set pin_channel 4.536
+set pin_channel 6.652
 set back_gap 0.432
 
 # The third macro starts on the 0.432 um grid common to the sites and the M2 to
-# M5 tracks, so that it meets the tracks as the first does.
+# M5 tracks, so that it meets the tracks as the first does. The second keeps
+# the phase of 0.378 um on that grid, at which its pins met the tracks in run
+# top-r04. Off that phase its pins left the router 412 violations.
 set macro_x [list 0.0]
-lappend macro_x [on_step [expr {[lindex $macro_x end] + $macro_width + $pin_channel}] 0.054]
+set phase 0.378
+lappend macro_x [expr {[on_step [expr {$macro_width + $pin_channel - $phase}] 0.432] + $phase}]
 lappend macro_x [on_step [expr {[lindex $macro_x end] + $macro_width + $back_gap}] 0.432]
 set macro_orient {MY R0 MY}
 set macro_row_width [expr {[lindex $macro_x end] + $macro_width}]

@@ -133,6 +133,30 @@ foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
   }
 }
 
+# TABLE MACRO BARS
+# No M7 strap may cross the end of a table macro's M4 supply bars, which lie
+# 0.048 um inside its edges. The clipped stack there breaks the M5 width rule.
+set bar_inset [expr {round(0.048 * $dbu)}]
+set bar_margin [expr {round(0.1 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  foreach bar_end [list [expr {[$box xMin] + $bar_inset}] [expr {[$box xMax] - $bar_inset}]] {
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach strap [$swire getWires] {
+          if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M7"} continue
+          if {[$strap yMax] < [$box yMin] || [$strap yMin] > [$box yMax]} continue
+          if {[$strap xMin] < $bar_end + $bar_margin && [$strap xMax] > $bar_end - $bar_margin} {
+            error [format "%s strap at %.3f um crosses the supply bars' end of %s at %.3f um" $net_name \
+              [expr {double([$strap xMin]) / $dbu}] [$inst getName] [expr {double($bar_end) / $dbu}]]
+          }
+        }
+      }
+    }
+  }
+}
+
 # REPORT
 set taps 0
 foreach inst [$block getInsts] {
