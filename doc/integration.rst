@@ -107,7 +107,7 @@ Pins
    * - East
      - ``scan_out``
 
-North and south pins are on M5, and west and east pins on M4. The outline
+North and south pins are on M5, west pins on M6 and east pins on M4. The outline
 and the pin plan are in Plumbago-FJC plan, sections Pitches and die and Pin
 plan. The pin order files (section Hand-off) give every
 pin's position, and the deskew block and equalizer should follow them to keep
@@ -133,7 +133,7 @@ and for checks inside the top.
      - Merged layout. The table macros are empty cells, because the kit has
        no layout for them.
    * - ``fjc_top.lef``
-     - Abstract of the die, 554.580 by 131.760 um, with every port. M1 to M8
+     - Abstract of the die, 547.668 by 131.760 um, with every port. M1 to M8
        are closed over the whole block, and M9 is closed between the supply
        straps, which are the ``VDD`` and ``VSS`` pins. The tile's abstract
        leaves its M6 supply straps open in the same way.

@@ -52,7 +52,7 @@ the tiles share.
      -
      -
 
-The synthesized figures are those that the sign-off runs tile-r05 and top-r04
+The synthesized figures are those that the sign-off runs tile-r05 and top-r05
 report. The top's count leaves out the tiles and the table macros. Sixteen
 tiles and the top come to 16 x 12,610 + 7,881 = 209,641 cells, against the
 336,000 of the plan, so a tile came to 63% of its planning figure and the top
@@ -109,7 +109,7 @@ cycles for every sample. The specification allows 14, so one stage is in
 reserve for a path that placed timing shows. Using it changes LATENCY, and the
 interface, model and testbench with it.
 The built design did not need it, since both levels meet setup at SS in
-sign-off (runs tile-r05 and top-r04).
+sign-off (runs tile-r05 and top-r05).
 
 .. list-table::
    :header-rows: 1
@@ -361,29 +361,30 @@ own tree is kept short to leave the top room to balance.
    * - Tile ``clk`` pin to the tile's flops, mean (tile-r05)
      - 138.5
      - 84.4
-   * - Top's flops, mean (top-r04)
-     - 393.6
-     - 255.9
-   * - Tiles' flops, mean of each tile (top-r04)
-     - 387.3 to 394.2
-     - 254.7 to 260.0
-   * - Macros' ``rclk`` (top-r04)
-     - 393.5 to 395.7
-     - 254.6 to 257.1
-   * - Latest arrival at any flop (top-r04)
-     - 428.4
-     - 281.2
+   * - Top's flops, mean (top-r05)
+     - 380.7
+     - 242.3
+   * - Tiles' flops, mean of each tile (top-r05)
+     - 376.4 to 381.1
+     - 243.1 to 246.6
+   * - Macros' ``rclk`` (top-r05)
+     - 381.5 to 388.3
+     - 242.0 to 247.9
+   * - Every flop, flat (top-r05)
+     - 349.3 to 427.9
+     - 221.6 to 275.7
    * - Limit
      - 650
      - 650
 
 The tiles' figures at the top are the arrival at each tile's ``clk`` pin plus
-the tile's mean insertion from its timing views for that corner. Flat timing
-across the hierarchy will measure them directly, and has not run yet. The
-latest arrival leaves 221.6 ps of the 650 ps at SS. Port registers at both
-levels must lie within 5% of the period (33.9 ps) of their level's mean
-arrival. Sign-off measured 5.0 ps in the tile (tile-r05) and 2.9 ps in the top
-(top-r04) at SS.
+the tile's mean insertion from its timing views for that corner. The flat
+row comes from the project's flat timing script, which reads both levels'
+final netlists and parasitics and measures every flop, latch and macro clock
+pin of the sixteen tiles and the top. The latest arrival leaves 222.1 ps of
+the 650 ps at SS. Port registers at both levels must lie within 5% of the
+period (33.9 ps) of their level's mean arrival. Sign-off measured 5.0 ps in
+the tile (tile-r05) and 3.3 ps in the top (top-r05) at SS.
 
 Crossings
 ---------
@@ -488,7 +489,7 @@ flops of the two reset synchronizers are not scanned.
      - east
 
 The chain lengths are those of the routed tile of run tile-r05 and the routed
-top of run top-r04, as the project's floorplan check traces them. A row chain
+top of run top-r05, as the project's floorplan check traces them. A row chain
 also passes eight lockup latches. The scan shift simulation flushes every
 chain, and then loads, gives one capture pulse and unloads, so that a late
 ``scan_en`` shows.
@@ -500,7 +501,7 @@ All sixteen tiles are placed R0 in two folded rows of eight. Column c holds
 tile c in the south row and tile 15 - c above it, so logical neighbours abut,
 and the two ends of the ring meet in column 0. The top region lies at the
 west end. The figures in this section are those of the routed tile of run
-tile-r05 and the routed top of run top-r04.
+tile-r05 and the routed top of run top-r05.
 
 Grid
 ----
@@ -542,14 +543,14 @@ the central channel, which carries the clock trunk and the broadcast nets.
 
    * - Extent
      - um
-   * - Top region (26 grid steps)
-     - 44.928
+   * - Top region (22 grid steps)
+     - 38.016
    * - Eight columns (7 x 63.936 + 58.644)
      - 506.196
    * - East strip
      - 3.456
    * - **Die width**
-     - **554.580**
+     - **547.668**
    * - South strip
      - 3.456
    * - Two rows (65.664 + 59.130)
@@ -562,9 +563,16 @@ the central channel, which carries the clock trunk and the broadcast nets.
 - Column pitch 63.936 um (37 steps), which leaves channels of 5.292 um.
 - Row pitch 65.664 um (38 steps), which leaves a central channel of
   6.534 um.
-- Column 0 starts at x = 44.928 um, the south row at y = 3.456 um and the
+- Column 0 starts at x = 38.016 um, the south row at y = 3.456 um and the
   north row at y = 69.120 um, all on the 1.728 um grid.
-- The outline is 4.21:1.
+- The die is 547.668 by 131.760 um (72,160.7 um2), and the outline is
+  4.16:1.
+
+The die follows from the utilization targets. The tile's core is sized for
+68% after routing, the pitches add the least channels on the grid, and the
+top region is the narrowest on the grid in which the top's synthesized cells
+and their scan twins (1,355.0 um2) fill 62% of what the macros and halos leave
+free. That gives 36.694 um, rounded up to 38.016 um.
 
 Both channels are under the specification's 10 um, and the project's channel
 check finds every origin on the grid. The strips hold the port buffers. The
@@ -576,23 +584,56 @@ static drop in run top-r03).
 Top region
 ----------
 
-The eight macros are 8.36 by 33.6 um each. Macros 0 to 3 stand along the
-south edge of the top region and macros 4 to 7 along its north edge, both
-rows flush with the die's edge. Each row holds two facing pairs (MY beside
-R0) whose pins, all on one long edge, face a common pin channel of 4.546 um
-(4.536 um rounded up to the site grid), which has room for the hold buffers
-that the macro inputs need. The pinless backs of the two pairs stand 0.766 um
-apart. Every macro has a halo of 0.54 um.
+The eight macros are 8.36 by 33.6 um each. Three stand along the south edge
+of the top region and three along its north edge, both rows flush with the
+die's edge, and the last two stand as a pair against the west edge, midway
+up. The first two macros of each row form a facing pair (MY beside R0) whose
+pins, all on one long edge, face a common pin channel of 6.706 um. The hold
+buffers that the macro inputs need take 4.536 um of it. The rest keeps every
+M7 strap clear of the ends of the macros' M4 supply bars, since a strap
+across a bar's end leaves a clipped via stack whose M5 pad breaks the M5
+width rule (248 markers in the first sign-off of run top-r05). The grid stage
+stops if a strap crosses a bar's end. The third macro of a row stands behind
+its neighbour's pinless back and turns its pins east, to the cells. Every
+macro has a halo of 0.54 um.
 
-- The macros of a row stand at x = 0, 12.906, 22.032 and 34.938 um.
-- The second pair starts on the 0.432 um grid common to the sites and the M2
-  to M5 tracks, so that both pairs meet the tracks alike. Placed on the site
-  grid alone, its pins left the router 1,553 violations (run top-r01).
-- A row of macros with its halos is 44.378 um wide, which sets the width of
-  the region at 44.928 um.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
 
-The formation adders and the pre-skew lines fill the band between the two
-macro rows, and end at the region's east edge, where the south bus leaves for
+   * - Place
+     - Macros
+     - x (um)
+     - y (um)
+   * - South row
+     - 0, 1, 2
+     - 0, 15.066, 24.192
+     - 0
+   * - Middle pair
+     - 4, 3
+     - 0, 15.066
+     - 49.056
+   * - North row
+     - 5, 6, 7
+     - 0, 15.066, 24.192
+     - 98.160
+
+- Macro m holds the entries of tiles 2m and 2m + 1, so each macro stands on
+  the side of the tile row that it serves.
+- The third macro starts on the 0.432 um grid common to the sites and the M2
+  to M5 tracks, so that it meets the tracks as the first does. The second
+  stands 0.378 um past a point of that grid, where its pins met the tracks in
+  run top-r04. Placed on the site grid alone, the pins of a second pair left
+  the router 1,553 violations (run top-r01), and off that phase 412 (run
+  top-r05). Every row stands on the M4 pitch in y.
+- A row of three macros with its halos is 33.632 um wide, so the cells set
+  the region's width. A row of four set it at 44.928 um in run top-r04, and
+  the top's utilization at 47.1%.
+- The middle pair stands behind the west pins, which are therefore on M6 and
+  run over the macros. The clock tree's root stands just east of the pair.
+
+The formation adders and the pre-skew lines fill the bands between the
+macros and end at the region's east edge, where the south bus leaves for
 tile 0 and the north bus for tile 15.
 
 Utilization
@@ -603,19 +644,14 @@ Utilization
 - **Top:** the top's own cells over the free area of the top region, 62%. The
   free area is the region west of column 0 less the macros and their halos.
   The channels and strips hold only repeaters, ties and port buffers, and are
-  left out. The whole-die figure, which counts the macros and tiles as used,
-  reads 82.2% in sign-off (top-r04) and says nothing about the top's own
-  cells.
+  left out. The project's check reads 64.85% on the routed top (1,615.9 um2
+  of cells over 2,491.9 um2, run top-r05), within its window of 3 points
+  around the target but only 0.15 points inside it. The placement stage reads
+  62.5%, and the tree, hold buffers and repair add the rest. The next step of
+  the region's width on the origin grid, 39.744 um, would read about 59%.
 
-**The top misses its utilization target.** The region of 44.928 by 131.220 um
-less the eight macros with their halos leaves 3,395.4 um2, which holds
-1,599.4 um2 of the top's cells. That is 47.1% against the specification's 62%
-(project check on the routed top, run top-r04). The width of the region is
-set by the four macros and the two pin channels in a row, while the top's own
-cells, about half of the planned 16,000, would fill 62% of a region 36.7 um
-wide. The region cannot be narrower than its row of macros, and cells added
-only to fill it would serve no function. The miss stays open in the project's
-pending list with this figure.
+The whole-die figure, which counts the macros and tiles as used, says nothing
+about the top's own cells.
 
 Pin plan
 --------
@@ -671,9 +707,10 @@ samples up through its feedthrough (``ft_in`` to ``ft_out``). The north tile
 carries the south tile's results up to the north edge the same way. Twelve of
 the 60 feedthrough bits of a south tile are unused and tied. ``out_valid``
 comes from tile 15. The delay word, the strobe, APB, clocks, resets,
-``scan_in``, ``scan_en`` and ``test_mode`` enter on the west edge on M4, and
-``scan_out`` leaves on the east edge on M4. The project's alignment script
-counts 0 misaligned pins in 4,974 connections between tiles (top-r04).
+``scan_in``, ``scan_en`` and ``test_mode`` enter on the west edge on M6, over
+the middle macro pair, and ``scan_out`` leaves on the east edge on M4. The
+project's alignment script counts 0 misaligned pins in 4,974 connections
+between tiles (top-r05).
 
 Timing budgets
 ==============
@@ -861,10 +898,16 @@ table macro counts as 2 mW.
   the weak part of the grid, so the M5 pairs stand close: at 5.4 um the rails
   under the clock tree's root buffers dropped 0.70% (run tile-r03).
 - **Top:** rails on M1 and M2 joined straight to M7 straps, so that M3 to M6
-  stay free for signals. The M7 straps (0.544 um wide) repeat nine to a tile
-  column on whole M7 tracks, 7.104 um apart, with one in the middle of each
-  channel between columns, and land on the tiles' M6 straps. A strap at a
-  tile's edge would bring its via stack's M4 pads beside the tile's M4 pins.
+  stay free for signals. The M7 strap pairs (0.544 um wide) repeat nine to a
+  tile column on whole M7 tracks, 7.104 um apart, and land on the tiles' M6
+  straps. The two straps of a pair stand 23 tracks apart, so that one pair
+  fits in the middle of each channel between columns, where the short rows
+  need both supplies. A strap at a tile's edge would bring its via stack's M4
+  pads beside the tile's M4 pins. Half a pitch apart, the snap to the tracks
+  widened the pitch to 112 tracks, and the straps drifted 0.576 um a column
+  until a VSS stack stood beside column 4's pins (310 router violations in the
+  first route of run top-r05). The grid stage now stops unless every channel
+  holds both straps at least 1 um from the tiles.
   M8 and M9 form a mesh of 1.6 um straps at a pitch of 10.8 um, and the supply
   pins are the M9 straps.
 - The via arrays from the rails to M7 and from M6 to M7 use a cut pitch of
@@ -880,15 +923,15 @@ project script holds SLVT to 28% of each level's cells.
 
    * - Figure
      - Tile (tile-r05)
-     - Top (top-r04)
+     - Top (top-r05)
      - Limit
    * - Static drop, worst rail
      - 0.39%
-     - 1.33% (estimate)
+     - 1.30% (estimate)
      - 0.5% and 1.5%
    * - SLVT share of the cells
      - 6.2% (899 of 14,590)
-     - 7.4% (997 of 13,542)
+     - 11.6% (1,585 cells)
      - 28%
 
 The top's drop rests on the 2 mW assumed for each table macro, whose views
@@ -912,7 +955,7 @@ Sizes
    * - Top cells, own, synthesized
      - 16,000
      - 7,881
-     - top-r04
+     - top-r05
    * - All cells, synthesized
      - 336,000
      - 209,641
@@ -924,16 +967,25 @@ Sizes
    * - Column and row pitch
      - 58.752 and 62.208 um
      - 63.936 and 65.664 um
-     - top-r04
+     - top-r05
    * - Top region width
      - 55.296 um
-     - 44.928 um
-     - top-r04
+     - 38.016 um
+     - top-r05
    * - Die
      - 530.928 x 127.656 um
-     - 554.580 x 131.760 um
-     - top-r04
+     - 547.668 x 131.760 um
+     - top-r05
    * - Table macros
      - 8 x 128 x 64 bits
      - 8 x 128 x 64 bits
      - fixed
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 30e018b, the last change to ``rtl/`` and to the
+design descriptions in ``designs/``. The routed tile of run tile-r05 and the
+routed top of run top-r05 are built from it. An RTL change after the freeze
+needs a reason from a sign-off report, a review finding or a failing test,
+and its commit and run record name that reason.
