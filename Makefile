@@ -153,4 +153,4 @@ handoff: check-pin-orders $(call handoff_inputs,fjc_tile) $(call handoff_inputs,
 # The README's picture of the routed top is this target's output, committed.
 readme-picture: build/fjc_top/final.def
 	RESULTS_DIR=build/fjc_top PICTURE_FILE=doc/fjc_top_layout.png PICTURE_RESOLUTION=0.45 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/top/picture.tcl > build/fjc_top/logs/readme_png.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl > build/fjc_top/logs/readme_png.log 2>&1

@@ -16,10 +16,10 @@ Clocks
 - The macro's tree is balanced so that the top's flops, the table macros'
   read clocks and the tiles' flops share one arrival. The insertion from the
   ``clk`` pin is at most 650 ps to every flop. The mean arrival is about
-  394 ps at SS and 256 ps at FF, and the latest about 428 ps at SS (run
-  top-r04). Plumbago-FJC plan, section Clock tree, gives the figures by level
-  and corner, and the chip's tree balances the deskew block and the equalizer
-  against them.
+  381 ps at SS and 242 ps at FF, and flat timing puts every flop between 349
+  and 428 ps at SS (run top-r05). Plumbago-FJC plan, section Clock tree,
+  gives the figures by level and corner, and the chip's tree balances the
+  deskew block and the equalizer against them.
 - Port budgets count from that mean arrival, as Plumbago-FJC interface,
   section Ports, gives them.
 - In scan shift both clocks run at 100 MHz and are driven in phase by the
@@ -78,7 +78,7 @@ Power
   across the whole macro, and not along its edges only.
 - The macro's share of the static IR drop of 2% on each rail is 1.5% in the
   top and 0.5% in the tiles. Measured with ideal supplies at the M9 pins, the
-  worst rail drops 1.33% in the top (run top-r04, an estimate, since the table
+  worst rail drops 1.30% in the top (run top-r05, an estimate, since the table
   macros count as 2 mW) and 0.39% in a tile (run tile-r05). The chip's own
   drop to the M9 pins comes on top of it.
 - The figures assume 2 mW for each of the eight table macros. The power of the
