@@ -18,6 +18,9 @@ top-r01     2026-12-24  fjc_top   detailed route   12.2      0.0       7.1      
 top-r02     2026-12-24  fjc_top   sign-off (part)  18.3      0.0       -13.4     0           0      1733.3 um2
 top-r03     2026-12-24  fjc_top   sign-off         20.8      0.0       5.2       0           0      1731.3 um2
 top-r04     2026-12-24  fjc_top   sign-off         31.2      0.0       8.2       0           0      1802.5 um2
+top-r05a    2026-12-24  fjc_top   detailed route   30.0      0.0       8.2       0           310    --
+top-r05b    2026-12-24  fjc_top   sign-off         8.2       0.0       4.7       0           248    1825.1 um2
+top-r05c    2026-12-24  fjc_top   detailed route   9.2       0.0       8.6       0           412    --
 top-r05     2026-12-24  fjc_top   sign-off         18.8      0.0       6.4       0           0      1840.4 um2
 ==========  ==========  ========  ===============  ========  ========  ========  ==========  =====  ==========
 
@@ -39,6 +42,10 @@ top-r05     2026-12-24  fjc_top   sign-off         18.8      0.0       6.4      
   V6 and V7 markers (record top-r03).
 - top-r04: rebuilt on the tile of tile-r05 with the fixes for top-r03; signed off (record
   top-r04).
+- top-r05a to top-r05c: the steps to top-r05, with global-route slack for the routes. Strap
+  drift beside column 4 (310 router violations), clipped via stacks on the table macros' supply
+  bars (248 M5.W.3 markers in the sign-off deck), and the second macros' pin phase (412 router
+  violations). All three are in record top-r05.
 - top-r05: three macros along each long edge and a pair at the west edge, so that the top's
   cells set the region's width (38.016 um, 64.85% utilization). Strap drift, clipped macro
   stacks and the second macros' pin phase were found and fixed on the way; signed off (record
