@@ -50,3 +50,8 @@ top-r05     2026-12-24  fjc_top   sign-off         18.8      0.0       6.4      
   cells set the region's width (38.016 um, 64.85% utilization). Strap drift, clipped macro
   stacks and the second macros' pin phase were found and fixed on the way; signed off (record
   top-r05).
+
+A clean clone of commit 33dea0f then ran ``make signoff`` in one piece: both levels rebuilt from
+RTL to GDS, SIGNOFF PASS at both, and every own script passed (flat timing in four runs, scan
+shift and reset simulation, equivalence, floorplan checks and pin orders). The seventeen recorded
+figures of each level came out equal to those of tile-r05 and top-r05.

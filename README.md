@@ -47,6 +47,10 @@ four-state reset check on the RTL and the final netlists, equivalence of each le
 netlist, the floorplan checks and the pin orders. Coverage is 100% of lines and branches, and the
 mutants are caught. `signoff/pending` is empty.
 
+`make signoff` in a clean clone of commit 33dea0f rebuilt both levels to GDS, gave SIGNOFF PASS at
+both, and passed every own script, in about 37 minutes on 8 cores. Its sign-off figures equal the
+recorded ones. `.ci/run` passed on the same commit with an empty HOME in 13.6 minutes.
+
 The RTL is frozen at commit 30e018b. An RTL change after it needs a reason from a report, a review
 finding or a failing test (Plumbago-FJC plan, section RTL freeze).
 
@@ -57,8 +61,6 @@ Open and known weak points:
   registers). Inside the tiles flat timing reads 8.3 ps, against 8.4 ps in the tile's own sign-off.
 - The sign-off deck ran on 154 of the top's 770 windows, as it draws them.
 - Every figure through the table macros is an estimate, since the macros have a typical-only view.
-- The whole `make signoff` from a clean checkout has not been run in one piece; its steps were run
-  one by one on the layouts above.
 
 ## Hand-off
 
