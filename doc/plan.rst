@@ -985,7 +985,8 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 30e018b, the last change to ``rtl/`` and to the
-design descriptions in ``designs/``. The routed tile of run tile-r05 and the
-routed top of run top-r05 are built from it. An RTL change after the freeze
+RTL file lists in ``designs/``. The routed tile of run tile-r05 and the
+routed top of run top-r05 are built from it. Testbench runs may still be
+added, since they change no RTL. An RTL change after the freeze
 needs a reason from a sign-off report, a review finding or a failing test,
 and its commit and run record name that reason.
