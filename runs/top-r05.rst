@@ -76,6 +76,7 @@ and FF in both modes (worst setup 11.7 ps at SS, worst hold 6.4 ps at FF,
 insertion 349.3 to 427.9 ps at SS and 221.6 to 275.7 ps at FF), scan shift
 simulation through all 13 chains, the four-state reset check on the final
 netlists, equivalence of the final netlist, the floorplan checks and the
-pin orders. Not checked: the deck ran on 154 of the die's 770 windows, as
-sign-off draws them. The utilization is 0.15 points inside its window, so any
+pin orders. The deck runs on 154 of the die's 770 windows, as sign-off draws
+them. Three more draws (seeds 11, 22 and 33, DRC alone) passed too, and the
+windows that no draw reached are not checked. The utilization is 0.15 points inside its window, so any
 later growth of the top's cells will need the next width of the region.

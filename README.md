@@ -59,7 +59,9 @@ Open and known weak points:
   width of the region on the origin grid would read about 59%.
 - Hold slack is thin: 6.4 ps at FF at the top, where sign-off and flat timing agree (table
   registers). Inside the tiles flat timing reads 8.3 ps, against 8.4 ps in the tile's own sign-off.
-- The sign-off deck ran on 154 of the top's 770 windows, as it draws them.
+- The sign-off deck runs on 154 of the top's 770 windows, as it draws them. Three more draws
+  (`--seed` 11, 22 and 33, `--only drc`) passed as well; the windows that no draw reached are
+  not checked.
 - Every figure through the table macros is an estimate, since the macros have a typical-only view.
 
 ## Hand-off
