@@ -53,6 +53,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets +verilator+rand+reset+2",
+      "+test=reset_pulse",
       "+test=strobe",
       "+test=sequence",
       "+test=saturation",

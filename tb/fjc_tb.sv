@@ -220,6 +220,7 @@ module fjc_tb;
     int           word_mode;     // 0 as the settings say, 1 this word, 2 none
     int           word;
     bit           sync;
+    bit           reset;         // rst_n low across this edge alone
   } cycle_t;
 
   cycle_t script [$];
@@ -849,6 +850,10 @@ module fjc_tb;
         dly_word = word_hold ? 10'(word_q) : 10'($urandom());
       end
       dly_sync = cycle.sync;
+      if (cycle.reset) begin
+        rst_n = 1'b0;
+        core_fall_time = $realtime;
+      end
     end else if (vector_mode && c >= vector_start && c - vector_start < vector_lines) begin
       line = vector_stim[c - vector_start];
       adc_data = line[767:0];
@@ -1405,6 +1410,7 @@ module fjc_tb;
     cycle.word_mode = 0;
     cycle.word = 0;
     cycle.sync = 1'b0;
+    cycle.reset = 1'b0;
     return cycle;
   endfunction
 
@@ -1960,6 +1966,105 @@ module fjc_tb;
                 $sformatf("%0d idle cycles checked within %0d edges of a reset", hold_checks_after_reset, LATENCY + 1));
   endtask
 
+  // A core reset of exactly one clk edge under test_mode, at every stage of the
+  // traffic. The delay pipeline has no reset, so blocks taken up to six edges
+  // after the pulse still take the word in force before it. The pulse is far
+  // shorter than a pclk period, so the APB side may or may not see it and resend
+  // its configuration. The table therefore stays off at its reset configuration,
+  // and BUSY, the flags and the row pointer are not checked here. out_data is not
+  // held while out_valid is 0, because test_mode keeps every clock gate open.
+  task automatic run_reset_pulse();
+    localparam int LEAD = 21;
+    localparam int TAIL = 16;
+    localparam int LONE_PULSES = LATENCY + 1;
+    localparam int PULSES = LONE_PULSES + 4;
+    int baseline;
+    int quiet_edges;
+    int first_blocks;
+    int stage_blocks [LATENCY + 1];    // 0 the block offered at the reset edge, then stages A to J
+    int fewest;
+    bit valid;
+    cycle_t cycle;
+
+    bring_up(50.0);
+    valid_percent = 70;
+    word_percent = 10;
+    core_cycles(60);
+
+    test_mode_request = 1'b1;
+    core_cycles(20);
+
+    baseline = errors;
+    quiet_edges = 0;
+    first_blocks = 0;
+    foreach (stage_blocks[s])
+      stage_blocks[s] = 0;
+
+    // Pulse p below LONE_PULSES finds a lone block taken p edges before the reset
+    // edge (at that edge for p = 0), and the last pulses find dense traffic with gaps.
+    for (int p = 0; p < PULSES; p++) begin
+      for (int s = LEAD; s >= 1; s--) begin
+        if (s > LATENCY)
+          valid = int'($urandom_range(99)) < 70;
+        else if (p < LONE_PULSES)
+          valid = s == p;
+        else
+          valid = int'($urandom_range(99)) < 75;
+        script.push_back(plain_cycle(valid));
+      end
+      cycle = plain_cycle(p == 0 || p >= LONE_PULSES);
+      cycle.reset = 1'b1;
+      script.push_back(cycle);
+      script.push_back(plain_cycle(1'b1));
+      for (int i = 0; i < TAIL; i++)
+        script.push_back(plain_cycle(int'($urandom_range(99)) < 70));
+
+      fork
+        begin
+          int pulse_edge;
+          @(negedge rst_n);
+          pulse_edge = edge_count;
+          if (adc_valid === 1'b1)
+            stage_blocks[0]++;
+          for (int s = 1; s <= LATENCY; s++)
+            if (log_valid[(pulse_edge - s) & (LOG - 1)])
+              stage_blocks[s]++;
+
+          // the second edge after the fall is left open
+          @(negedge clk);
+          for (int since = 2; since <= LATENCY; since++) begin
+            @(negedge clk);
+            if (out_valid === 1'b0)
+              quiet_edges++;
+            else
+              mismatch($sformatf("out_valid is %b at edge %0d after the fall of a one-edge core reset", out_valid, since));
+          end
+
+          // the block taken at the first edge after the rise
+          @(negedge clk);
+          if (out_valid === 1'b1)
+            first_blocks++;
+        end
+        run_script();
+      join
+    end
+
+    test_mode_request = 1'b0;
+    core_cycles(20);
+
+    fewest = stage_blocks[0];
+    foreach (stage_blocks[s])
+      if (stage_blocks[s] < fewest)
+        fewest = stage_blocks[s];
+    named_check("one-edge core reset under test_mode clears the valid chain",
+                quiet_edges == PULSES * (LATENCY - 1) && fewest >= 1 && errors == baseline,
+                $sformatf("%0d pulses, out_valid 0 on %0d of %0d edges, at least %0d blocks in each stage from A to J",
+                          PULSES, quiet_edges, PULSES * (LATENCY - 1), fewest));
+    named_check("first block after a one-edge core reset", first_blocks == PULSES && errors == baseline,
+                $sformatf("%0d of %0d taken at the first edge after the rise, out after %0d cycles, %0d blocks compared",
+                          first_blocks, PULSES, LATENCY, blocks_checked));
+  endtask
+
   task automatic run_strobe();
     int baseline;
     int passes;
@@ -2403,6 +2508,7 @@ module fjc_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "both_resets": run_both_resets();
+      "reset_pulse": run_reset_pulse();
       "strobe": run_strobe();
       "sequence": run_sequence();
       "saturation": run_saturation();
