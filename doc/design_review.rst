@@ -11,8 +11,8 @@ in detail.
 
 Each finding names the test or run that covers it. Testbench runs are given by
 their plusarg (``+test=NAME``). Sign-off runs every testbench run on the RTL
-and on the synthesized and final netlists of each level, and all ten passed in
-runs tile-r05 and top-r05. The status gives the run in which a check last
+and on the synthesized and final netlists of each level, and all eleven passed
+in runs tile-r05 and top-r05 (signed off again with ``reset_pulse`` added). The status gives the run in which a check last
 passed, or says what has not run. A covering check that does not exist yet is
 marked planned.
 

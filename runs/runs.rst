@@ -55,3 +55,9 @@ A clean clone of commit 33dea0f then ran ``make signoff`` in one piece: both lev
 RTL to GDS, SIGNOFF PASS at both, and every own script passed (flat timing in four runs, scan
 shift and reset simulation, equivalence, floorplan checks and pin orders). The seventeen recorded
 figures of each level came out equal to those of tile-r05 and top-r05.
+
+The tile's mutant check then left one survivor, the reset of ``valid_g2`` stuck inactive. The
+testbench run ``reset_pulse`` (a core reset of one clock edge under ``test_mode``, which bypasses
+the top's synchronizer) catches it; with it the check catches 30 of 30 mutants at each level.
+The whole sign-off of both levels ran again on the same layouts with the eleven runs, and passed
+(tile-r05 and top-r05, figures unchanged).

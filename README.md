@@ -45,7 +45,9 @@ project needs, and the project's own scripts pass on the same layouts: flat timi
 both modes, scan shift simulation through every chain (4 in the tile, 13 at the top), the
 four-state reset check on the RTL and the final netlists, equivalence of each level's final
 netlist, the floorplan checks and the pin orders. Coverage is 100% of lines and branches, and the
-mutants are caught. `signoff/pending` is empty.
+mutant check catches 30 of 30 at each level. Its one survivor in the tile (the valid chain's reset
+lost at one stage) is caught by the testbench run `reset_pulse`, a one-edge core reset under
+`test_mode`, added after the clean run below; both levels were then signed off again. `signoff/pending` is empty.
 
 `make signoff` in a clean clone of commit 33dea0f rebuilt both levels to GDS, gave SIGNOFF PASS at
 both, and passed every own script, in about 37 minutes on 8 cores. Its sign-off figures equal the
