@@ -20,3 +20,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: the tile core sized for 68 % utilization after routing
+# (58.644 x 59.130 um = 3,467.6 um2), with under 1 % of room.
+[[goal]]
+figure = "die_area_um2"
+max = 3500

@@ -54,3 +54,10 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 48
+
+# Outline at RTL freeze: tiles at 68 % and the top region at 62 % utilization
+# on the 1.728 um origin grid (547.668 x 131.760 um = 72,160.7 um2). The bound
+# admits the next width of the top region (72,388 um2), not a wider tile.
+[[goal]]
+figure = "die_area_um2"
+max = 72400
