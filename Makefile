@@ -11,12 +11,14 @@ include tools/eq.mk
 include tools/sim.mk
 
 .DEFAULT_GOAL := help
+.SECONDEXPANSION:
 .PHONY: readme-picture help model bench mutants layout place early checks check-scripts eq ci signoff views \
-  flat own pin-orders check-pin-orders handoff
+  flat own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table \
+  budgets-table check-budgets-table
 
 help:
 	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | views"
-	@echo "make pin-orders | check-pin-orders | handoff"
+	@echo "make pin-orders | check-pin-orders | boundary-table | budgets-table | handoff-sdc | handoff"
 
 # REFERENCE MODEL
 model:
@@ -88,6 +90,19 @@ uppercase = $(shell echo $(1) | tr a-z A-Z)
 .NOTINTERMEDIATE: build/flat/%/pass
 flat: $(foreach run,$(FLAT_RUNS),build/flat/$(run)/pass)
 
+# BOUNDARY TABLE
+# The table of timing across the tile boundaries, class by class, is written from the four flat
+# runs and committed in runs/. The check writes it again under build and compares.
+BOUNDARY_TABLE := runs/boundary_table.rst
+boundary_table = $(PYTHON) scripts/boundary_table.py --flat build/flat --tile-netlist $(TILE_DEF:.def=.v)
+
+boundary-table: flat
+	$(boundary_table) --out $(BOUNDARY_TABLE)
+
+check-boundary-table: flat
+	$(boundary_table) --out build/flat/boundary_table.rst
+	diff -u $(BOUNDARY_TABLE) build/flat/boundary_table.rst
+
 # PIN ORDERS
 # The committed pin order of each level is written from its final layout. The check writes
 # it again under build and compares.
@@ -116,7 +131,7 @@ ci: model check-scripts bench mutants layout early checks check-pin-orders eq
 # floorplan checks, flat timing, scan shift and four-state reset simulation on the final
 # netlists, equivalence and the pin orders. Every step runs, and the target fails at the
 # end if any of them failed.
-own: checks flat fjc_tile-scan-sim fjc_top-scan-sim reset-x-rtl reset-x-final eq check-pin-orders
+own: checks flat check-boundary-table fjc_tile-scan-sim fjc_top-scan-sim reset-x-rtl reset-x-final eq check-pin-orders
 
 signoff: layout views
 	@status=0; \
@@ -127,12 +142,51 @@ signoff: layout views
 	echo "signoff: both levels and the own checks ran; see each verdict above"
 
 # HAND-OFF
-# Each level's layout, abstract, timing views, netlist, parasitics, constraints and pin order
-# go to build/handoff/<level> with a list of their checksums. The pin orders must match the
-# layout that is handed off.
+# Each level's layout, abstract, timing views, netlist, parasitics, stand-alone constraints and
+# pin order go to build/handoff/<level> with a list of their checksums. The pin orders must match
+# the layout that is handed off.
+#
+# The stand-alone constraints are written for each level, mode and corner from the project's
+# constraints on the final layout, with every port budget resolved to its reference pin, and
+# each hand-off set is then read back into a fresh timer session (scripts/handoff_sdc.tcl). The
+# read-back fails on a constraint that finds no object, on an unconstrained endpoint, or on a
+# worst slack more than 1 ps from the layout's own timing of that corner and mode.
 HANDOFF := build/handoff
+HANDOFF_SDC := build/handoff_sdc
+HANDOFF_SETS := $(foreach level,fjc_tile fjc_top,$(foreach mode,func shift,$(foreach corner,ss ff,$(level)_$(mode)_$(corner))))
 handoff_inputs = build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef \
   $(foreach corner,ss tt ff,build/$(1)/10_views_$(corner).done)
+handoff_level = $(word 1,$(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_SDC)/%.pass: scripts/handoff_sdc.tcl constraints/$$(call handoff_level,$$*)_$$(word 3,$$(subst _, ,$$*)).sdc \
+  build/$$(call handoff_level,$$*)/final.v build/$$(call handoff_level,$$*)/final.spef build/fjc_tile/10_views_ss.done \
+  build/fjc_tile/10_views_ff.done
+	@mkdir -p $(@D) && rm -f $@
+	@echo "hand-off constraints, $*"
+	@for step in write check; do \
+	  LEVEL=$(call handoff_level,$*) MODE=$(word 3,$(subst _, ,$*)) CORNER=$(call uppercase,$(word 4,$(subst _, ,$*))) \
+	    STEP=$$step OUT=$(@D) sta -threads 2 -no_init -exit scripts/handoff_sdc.tcl > $(@D)/$*_$$step.log 2>&1; \
+	  grep -q "^HANDOFF SDC $* $$step: PASS$$" $(@D)/$*_$$step.log \
+	    || { grep -E '^(FAILED|UNCONSTRAINED|HANDOFF)' $(@D)/$*_$$step.log; tail -3 $(@D)/$*_$$step.log; exit 1; }; \
+	done
+	@touch $@
+
+.NOTINTERMEDIATE: $(HANDOFF_SDC)/%.pass
+handoff-sdc: $(foreach set,$(HANDOFF_SETS),$(HANDOFF_SDC)/$(set).pass)
+	scripts/handoff_sdc_selftest.sh
+
+# The top's timing views against the port budgets, as the integration notes give them
+# (doc/budgets_table.rst, committed; written again under build and compared by the check).
+BUDGETS_TABLE := doc/budgets_table.rst
+budgets_inputs := scripts/liberty_budgets.py $(foreach corner,ss ff,build/fjc_top/10_views_$(corner).done \
+  $(HANDOFF_SDC)/fjc_top_func_$(corner).pass)
+
+budgets-table: $(budgets_inputs)
+	$(PYTHON) scripts/liberty_budgets.py --out $(BUDGETS_TABLE)
+
+check-budgets-table: $(budgets_inputs)
+	$(PYTHON) scripts/liberty_budgets.py --out $(HANDOFF_SDC)/budgets_table.rst
+	diff -u $(BUDGETS_TABLE) $(HANDOFF_SDC)/budgets_table.rst
 
 define collect_handoff
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
@@ -140,12 +194,12 @@ cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
 cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
 cp build/$(1)/views/$(1).lef $(foreach corner,ss tt ff,build/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-cp $(foreach corner,ss tt ff,build/$(1)/views/$(1)_view_$(corner).sdc) $(HANDOFF)/$(1)/
-cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(PIN_ORDERS)/$(1)_pins.csv $(HANDOFF)/$(1)/
+cp $(foreach set,$(filter $(1)_%,$(HANDOFF_SETS)),$(HANDOFF_SDC)/$(set).sdc) $(HANDOFF)/$(1)/
+cp $(PIN_ORDERS)/$(1)_pins.csv $(HANDOFF)/$(1)/
 cd $(HANDOFF)/$(1) && sha256sum * > MANIFEST.sha256
 endef
 
-handoff: check-pin-orders $(call handoff_inputs,fjc_tile) $(call handoff_inputs,fjc_top)
+handoff: check-pin-orders handoff-sdc check-budgets-table $(call handoff_inputs,fjc_tile) $(call handoff_inputs,fjc_top)
 	$(call collect_handoff,fjc_tile)
 	$(call collect_handoff,fjc_top)
 

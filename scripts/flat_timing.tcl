@@ -148,6 +148,120 @@ dict for {name through} $named {
   }
 }
 
+# BOUNDARY CLASSES
+# The worst setup and hold path of each class of path across a tile's edge, with the path's
+# points, written to boundary.tsv for the boundary table (scripts/boundary_table.py). Tile t
+# stands in column t of the south row for t < 8, and in column 15 - t of the north row
+# otherwise. A class without a constrained path in a mode that times it fails, and so does a
+# class that case analysis should hold (an empty list of modes) if a path is found.
+proc tile_pins {tiles pattern} {
+  set pins {}
+  foreach tile $tiles {
+    lappend pins {*}[get_pins -quiet [format "u_tile_%02d/%s" $tile $pattern]]
+  }
+  if {![llength $pins]} {
+    abandon "no pins $pattern on tiles $tiles"
+  }
+  return $pins
+}
+proc tile_column {column} { list $column [expr {15 - $column}] }
+
+set classes {}
+proc class {name modes args} {
+  dict set ::classes $name [list $modes $args]
+}
+class exchange_we_south func -through [tile_pins {0 1 2 3 4 5 6} xe_out*]
+class exchange_ew_south func -through [tile_pins {1 2 3 4 5 6 7} xw_out*]
+class exchange_we_north func -through [tile_pins {15 14 13 12 11 10 9} xe_out*]
+class exchange_ew_north func -through [tile_pins {14 13 12 11 10 9 8} xw_out*]
+class vertical_0_to_15 func -through [tile_pins 0 xn_out*]
+class vertical_15_to_0 func -through [tile_pins 15 xs_out*]
+class vertical_7_to_8 func -through [tile_pins 7 xn_out*]
+class vertical_8_to_7 func -through [tile_pins 8 xs_out*]
+for {set column 0} {$column < 8} {incr column} {
+  class delay_bus_column_$column func -through [tile_pins [tile_column $column] dly_in*]
+}
+class adc_feedthrough_north func -through [tile_pins {0 1 2 3 4 5 6 7} ft_out*]
+class result_feedthrough_south func -through [tile_pins {0 1 2 3 4 5 6 7} out_data*] \
+  -to [get_ports out_data*]
+class broadcast_blk_valid func -through [tile_pins {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} blk_valid]
+class broadcast_rst_n {func shift} -through [tile_pins {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} rst_n]
+class broadcast_scan_en shift -through [tile_pins {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} scan_en]
+# test_mode is held by case analysis in both modes, so it has no path to time.
+class broadcast_test_mode {} -through [tile_pins {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} test_mode]
+class wrap_register_tile_0 func -through [tile_pins 0 adc_data*] \
+  -to [get_pins -of_objects [get_cells {u_tile_00/u_exchange.xn_out[*]*}] -filter "name == D"]
+class wrap_register_tile_15 func \
+  -to [get_pins -of_objects [get_cells {u_tile_15/u_exchange.xs_out[*]*}] -filter "name == D"]
+class chain_links_south shift -through [tile_pins {0 1 2 3 4 5 6} scan_out*]
+class chain_links_north shift -through [tile_pins {15 14 13 12 11 10 9} scan_out*]
+set table_macros [get_cells -filter "ref_name == fakeregfile_128x64" *]
+class table_read func -through [get_pins -of_objects $table_macros -filter "name =~ rdata_out*"]
+proc macro_pins {names} {
+  set pins {}
+  foreach name $names {
+    lappend pins {*}[get_pins -of_objects $::table_macros -filter "name =~ $name"]
+  }
+  return $pins
+}
+class table_read_port func -to [macro_pins {raddr_in* ren_in}]
+class table_write_port func -to [macro_pins {waddr_in* wdata_in* wmask_in* wen_in}]
+
+# Clock network delays of the launch and capture, in the order that the report gives them.
+proc clock_delays {text} {
+  regexp -all -inline -line {^\s*([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $text
+}
+
+set tsv [open $reports/boundary.tsv w]
+puts $tsv [join {class check slack launch_clock capture_clock startpoint endpoint points} \t]
+dict for {name spec} $classes {
+  lassign $spec modes through
+  file delete $reports/boundary_$name.txt
+  foreach {delay kind} {max setup min hold} {
+    set ends [find_timing_paths -path_delay $delay {*}$through -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $modes] && [llength $ends]} {
+      lappend failures "boundary class $name has a $kind path, where case analysis should hold it"
+    }
+    if {![llength $ends]} {
+      if {$mode in $modes && !($name eq "broadcast_rst_n" && $mode eq "shift" && $kind eq "hold")} {
+        lappend failures "no $kind path in boundary class $name"
+      }
+      puts $tsv [join [list $name $kind none "" "" "" "" ""] \t]
+      continue
+    }
+    set worst [lindex [lsort -real -command {apply {{a b} {
+      expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends] 0]
+    set slack [get_property $worst slack]
+    with_output_to_variable text { sta::report_path_end $::worst }
+    set delays [lmap {-> value} [clock_delays $text] { set value }]
+    # A path from an unclocked reset port under a path-delay bound has no launch clock, and
+    # none at the capture either where the bound ignores clock latency.
+    if {[llength $delays] < 2 && [regexp {\(input port\)\n} $text] && [regexp {(max|min)_delay} $text]} {
+      set delays [concat [lrepeat [expr {2 - [llength $delays]}] nan] $delays]
+    }
+    if {[llength $delays] != 2} {
+      abandon "boundary class $name $kind: [llength $delays] clock network delays in the report"
+    }
+    set points {}
+    foreach point [get_property $worst points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -of_objects $pin]
+      lappend points "[get_full_name $pin]=[get_property $cell ref_name]"
+    }
+    puts $tsv [join [list $name $kind [format %.1f $slack] [lindex $delays 0] [lindex $delays 1] [get_full_name [get_property $worst startpoint]] \
+      [get_full_name [get_property $worst endpoint]] [join $points " "]] \t]
+    puts "BOUNDARY $name $kind [format %.1f $slack] ps"
+    if {$slack < 0} {
+      lappend failures "boundary class $name $kind slack $slack ps"
+    }
+    with_output_to_variable text { sta::report_path_end $::worst }
+    set report [open $reports/boundary_$name.txt a]
+    puts $report $text
+    close $report
+  }
+}
+close $tsv
+
 # CLOCK INSERTION
 # Every flop, latch and macro clock pin of each clock, grouped into the top and the
 # tiles.

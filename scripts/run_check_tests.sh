@@ -101,5 +101,25 @@ expect floorplan/unreadable_def 2 -- \
 expect pin_order/stale_file 1 "FIGURE pins 29" -- \
     scripts/pin_order.py --def $cases/tile_good.def --check doc/pins/fjc_tile_pins.csv
 
+# BOUNDARY TABLE
+boundary=$cases/boundary
+expect boundary_table/good 0 "BOUNDARY TABLE: PASS" -- \
+    scripts/boundary_table.py --flat $boundary/good --tile-netlist $boundary/tile.v --out /tmp/boundary_table_test.rst
+expect boundary_table/negative_slack 1 "FAILED: vertical_7_to_8: hold -1.5 ps in shift_ff" -- \
+    scripts/boundary_table.py --flat $boundary/negative --tile-netlist $boundary/tile.v --out /tmp/boundary_table_test.rst
+expect boundary_table/missing_class 1 "FAILED: table_read: missing from a run" -- \
+    scripts/boundary_table.py --flat $boundary/missing_class --tile-netlist $boundary/tile.v --out /tmp/boundary_table_test.rst
+expect boundary_table/missing_run 2 -- \
+    scripts/boundary_table.py --flat $boundary/none --tile-netlist $boundary/tile.v --out /tmp/boundary_table_test.rst
+
+# BUDGET TABLE
+budgets=$cases/budgets
+expect budgets/good 0 "LIBERTY BUDGETS: PASS" -- \
+    scripts/liberty_budgets.py --views $budgets/good --references $budgets/good --out /tmp/budgets_table_test.rst
+expect budgets/late_adc 1 "FAILED: ADC bus at SS: margins -72.1 / 360.0 ps" -- \
+    scripts/liberty_budgets.py --views $budgets/late_adc --references $budgets/late_adc --out /tmp/budgets_table_test.rst
+expect budgets/missing_view 2 -- \
+    scripts/liberty_budgets.py --views $budgets/none --references $budgets/good --out /tmp/budgets_table_test.rst
+
 echo "$((total - failed)) of $total check tests as expected"
 [ "$failed" -eq 0 ]

@@ -206,7 +206,16 @@ estimate_parasitics -placement
 # Hold keeps 6 ps in hand at both corners, for what flat timing across the tile boundary
 # finds beyond the tile's timing views.
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+# Tile 0's wrap registers load straight from its adc_data pins, whose port budget leaves no
+# hold time outside the block. Flat timing of top-r05 read 10.0 ps of hold there (shift mode,
+# FF), the least of any class of path across the tile boundary, so hold repair gives the paths
+# into tile 0 a further 12 ps, as hold uncertainty at that tile's clock pin. It holds for the
+# repair only; sign-off's constraints are unchanged.
+# Hold repair keeps 12 ps of setup slack in hand. Without it, the first build with the margin
+# above gave the dly_word paths a third hold buffer and 9.7 ps of setup at SS, which flat
+# timing read as 2.4 ps, since its budgets count from a reference pin about 7 ps later.
+set_clock_uncertainty -hold 20 [get_pins u_tile_00/clk]
+repair_timing -hold -hold_margin 6 -setup_margin 12
 
 # The shift mode times scan_en into every scan flop's SE pin, and the functional constraints
 # hold it at 0 and give it no budget. Hold on the shift paths is repaired here with scan_en
@@ -214,8 +223,9 @@ repair_timing -hold -hold_margin 6
 # mode are the same at any period.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 6 -setup_margin 12
 set_case_analysis 0 [get_ports scan_en]
+unset_clock_uncertainty -hold [get_pins u_tile_00/clk]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -21,14 +21,24 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 6
+# Tile 0's wrap registers load straight from its adc_data pins, whose port budget leaves no
+# hold time outside the block. Flat timing of top-r05 read 10.0 ps of hold there (shift mode,
+# FF), the least of any class of path across the tile boundary, so hold repair gives the paths
+# into tile 0 a further 12 ps, as hold uncertainty at that tile's clock pin. It holds for the
+# repair only; sign-off's constraints are unchanged.
+# Hold repair keeps 12 ps of setup slack in hand. Without it, the first build with the margin
+# above gave the dly_word paths a third hold buffer and 9.7 ps of setup at SS, which flat
+# timing read as 2.4 ps, since its budgets count from a reference pin about 7 ps later.
+set_clock_uncertainty -hold 20 [get_pins u_tile_00/clk]
+repair_timing -hold -hold_margin 6 -setup_margin 12
 
 # As in the clock tree stage, hold on the shift paths is repaired with scan_en left free
 # and given the shift mode's earliest arrival.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 6 -setup_margin 12
 set_case_analysis 0 [get_ports scan_en]
+unset_clock_uncertainty -hold [get_pins u_tile_00/clk]
 detailed_placement
 global_route -end_incremental
 check_placement

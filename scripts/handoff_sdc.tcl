@@ -1,0 +1,182 @@
+# Stand-alone hand-off constraints, in OpenSTA, one session a level, mode, corner and step.
+#
+#   STEP=write  reads the level's final netlist, parasitics and the Liberty of the corner with
+#               the project's constraints, whose port budgets count from the clock's mean
+#               arrival through a helper, and writes them out as plain SDC (write_sdc), with
+#               every budget resolved to its reference pin. It also writes the worst slacks
+#               of this session, which is the layout's own final timing of that corner and
+#               mode, to reference.txt.
+#   STEP=check  reads the hand-off set alone (netlist, parasitics, Liberty of the corner and
+#               the written SDC) into a fresh session, and fails on a constraint that finds
+#               no object, on an unconstrained endpoint, or on a worst slack that differs by
+#               more than 1 ps from reference.txt.
+#
+# The run ends with exit 0 on a pass, 1 on a failure and 2 where it could not run.
+set root [file normalize [file dirname [info script]]/..]
+foreach name {LEVEL MODE CORNER STEP OUT} {
+  if {![info exists ::env($name)]} {
+    puts "HANDOFF SDC CANNOT RUN: $name is not set"
+    exit 2
+  }
+  set [string tolower $name] $::env($name)
+}
+set tolerance 1.0
+proc abandon {message} {
+  puts "HANDOFF SDC CANNOT RUN: $message"
+  exit 2
+}
+if {$level ni {fjc_tile fjc_top} || $mode ni {func shift} || $corner ni {SS FF} || $step ni {write check}} {
+  abandon "LEVEL, MODE, CORNER or STEP out of range"
+}
+set tag ${level}_${mode}_[string tolower $corner]
+set sdc_out $out/$tag.sdc
+set reference_file $out/$tag.reference.txt
+file mkdir $out
+
+# INPUTS
+# The tile's netlist, parasitics and views come from its own build folder, and the top
+# reads the tile through the tile's Liberty view of the same corner, as an integrator does.
+set build $root/build/$level
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set releases {SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz INVBUF 220122.lib.gz SEQ 220123.lib}
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  dict for {group release} $releases {
+    lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+  }
+}
+if {$level eq "fjc_top"} {
+  lappend libraries $root/build/fjc_tile/views/fjc_tile_[string tolower $corner].lib
+  lappend libraries $lib_dir/fakeregfile_128x64.lib
+}
+set netlist $build/final.v
+set parasitics $build/final.spef
+set constraints [expr {$step eq "write" ? "$root/constraints/${level}_$mode.sdc" : $sdc_out}]
+foreach file [list {*}$libraries $netlist $parasitics $constraints] {
+  if {![file readable $file]} {
+    abandon "$file is missing"
+  }
+}
+
+# SESSION
+# Every message of the session is kept, so that the check can look for objects that a
+# constraint did not find.
+foreach library $libraries {
+  read_liberty $library
+}
+read_verilog $netlist
+link_design $level
+read_spef $parasitics
+set ::clock_tree_built 1
+with_output_to_variable sdc_messages { set ::sdc_status [catch {read_sdc $::constraints} ::sdc_error] }
+puts $sdc_messages
+if {$sdc_status} {
+  puts "HANDOFF SDC $tag: FAIL, the constraints stop: $sdc_error"
+  exit 1
+}
+set_propagated_clock [all_clocks]
+
+set failures {}
+# A warning about an object that a command did not find, in either step.
+foreach line [split $sdc_messages "\n"] {
+  if {[regexp -nocase {not found|no (pins|ports|cells|nets|clocks) (match|found)|unknown} $line]} {
+    lappend failures "constraint message: [string trim $line]"
+  }
+}
+
+# In shift, the timer passes no rising edge through a clock gate whose test enable is held at
+# 1, so SE is made a don't-care there, as in flat timing. The gate is open either way. This
+# command stays out of the written SDC, and an integrator's shift-mode session needs it too.
+if {$mode eq "shift"} {
+  set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+}
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "FIGURE %s setup_slack %.2f ps" $tag $setup]
+puts [format "FIGURE %s hold_slack %.2f ps" $tag $hold]
+
+if {$step eq "write"} {
+  write_sdc -no_timestamp -digits 4 $sdc_out
+  set file [open $sdc_out]
+  set text [read $file]
+  close $file
+  # The written file must stand alone: no helper and no Tcl variable. Names in braces may
+  # hold a dollar sign, so the braces are taken out before the search for variables.
+  regsub -all {\{[^{}]*\}} $text {} bare
+  foreach {pattern what} {{\msource\M} "a source command" at_mean_arrival "the helper" {\$} "a Tcl variable"} {
+    if {[regexp $pattern $bare]} {
+      lappend failures "the written SDC holds $what"
+    }
+  }
+  set header "# Written by scripts/handoff_sdc.tcl (make handoff) from constraints/${level}_$mode.sdc on the\n"
+  append header "# final layout at the $corner corner: each port budget counts from the reference pin that the\n"
+  append header "# constraints' mean clock arrival gives at this corner. Generated; do not edit.\n"
+  set file [open $sdc_out w]
+  puts -nonewline $file $header$text
+  close $file
+  # The mean arrival that the budgets count from, for the integration notes' budget table.
+  set file [open $reference_file w]
+  puts $file [format "setup %.4f\nhold %.4f" $setup $hold]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    puts $file [format "mean_%s %.4f" $clock [mean_clock_arrival $clock]]
+  }
+  close $file
+} else {
+  set file [open $reference_file]
+  set reference [dict create {*}[read $file]]
+  close $file
+  foreach {kind value} [list setup $setup hold $hold] {
+    set gap [expr {abs($value - [dict get $reference $kind])}]
+    puts [format "FIGURE %s %s_gap %.2f ps" $tag $kind $gap]
+    if {$gap > $tolerance} {
+      lappend failures [format "%s slack %.2f ps, %.2f ps in the layout's own timing" $kind $value [dict get $reference $kind]]
+    }
+  }
+}
+
+# UNCONSTRAINED ENDPOINTS
+# Each is listed. In shift, the clock gates' SE pins that were made don't-care above are no
+# endpoints of any path, and are left out. The timer also lists an endpoint whose only check
+# is a path-delay bound from an unclocked reset port (set_max_delay with no hold check, as the
+# constraints give the resets). Such an endpoint is counted apart, and is unconstrained only
+# if no constrained path reaches it.
+set dont_care {}
+if {$mode eq "shift"} {
+  set dont_care [lmap pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == SE"] {
+    get_full_name $pin
+  }]
+}
+with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+set count 0
+set bounded 0
+foreach line [split $unconstrained "\n"] {
+  if {[regexp {^\s+(\S+)\s*$} $line -> name] && $name ni $dont_care} {
+    set endpoint [get_pins -quiet $name]
+    if {![llength $endpoint]} {
+      set endpoint [get_ports -quiet $name]
+    }
+    if {[llength $endpoint] && [llength [find_timing_paths -to $endpoint -path_delay max]]} {
+      incr bounded
+      puts "BOUNDED ONLY $name"
+      continue
+    }
+    incr count
+    puts "UNCONSTRAINED $name"
+  }
+}
+puts "FIGURE $tag endpoints_with_a_delay_bound_only $bounded"
+puts "FIGURE $tag unconstrained_endpoints $count"
+if {$count} {
+  lappend failures "$count unconstrained endpoints"
+}
+
+foreach failure $failures {
+  puts "FAILED: $failure"
+}
+if {[llength $failures]} {
+  puts "HANDOFF SDC $tag $step: FAIL"
+  exit 1
+}
+puts "HANDOFF SDC $tag $step: PASS"
+exit 0
