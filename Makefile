@@ -3,6 +3,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CASES := basic edges gaps
 SIGNOFF_CORES ?= 4
+# Extra options of the sign-off command in make signoff, such as --release.
+SIGNOFF_FLAGS ?=
 export FLOW_HOME
 
 include tools/flow.mk
@@ -14,10 +16,10 @@ include tools/sim.mk
 .SECONDEXPANSION:
 .PHONY: readme-picture help model bench mutants layout place early checks check-scripts eq ci signoff views \
   flat own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table \
-  budgets-table check-budgets-table
+  budgets-table check-budgets-table release
 
 help:
-	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | views"
+	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | release | views"
 	@echo "make pin-orders | check-pin-orders | boundary-table | budgets-table | handoff-sdc | handoff"
 
 # REFERENCE MODEL
@@ -135,11 +137,18 @@ own: checks flat check-boundary-table fjc_tile-scan-sim fjc_top-scan-sim reset-x
 
 signoff: layout views
 	@status=0; \
-	signoff run signoff/fjc_tile.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/fjc_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/fjc_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fjc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own -j 2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
 	echo "signoff: both levels and the own checks ran; see each verdict above"
+
+# RELEASE
+# The whole sign-off with the command's release bars, at which nothing may be open, and then
+# the hand-off views with their read-back.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff
 
 # HAND-OFF
 # Each level's layout, abstract, timing views, netlist, parasitics, stand-alone constraints and

@@ -12,7 +12,7 @@ in detail.
 Each finding names the test or run that covers it. Testbench runs are given by
 their plusarg (``+test=NAME``). Sign-off runs every testbench run on the RTL
 and on the synthesized and final netlists of each level, and all eleven passed
-in runs tile-r05 and top-r05 (signed off again with ``reset_pulse`` added). The status gives the run in which a check last
+in runs tile-r05 and top-r06. The status gives the run in which a check last
 passed, or says what has not run. A covering check that does not exist yet is
 marked planned.
 
@@ -39,7 +39,7 @@ First round
        B's output.
      - ``workload`` (samples 0, 1, 46 and 47 with k = 0 and k = -1 in every
        block), ``vectors``
-     - passed (tile-r05, top-r05)
+     - passed (tile-r05, top-r06)
    * - DR-2
      - Two configuration writes toggle the request 0, 1, 0. A core reset alone
        clears the core's copy and sees no edge afterwards, so the core runs
@@ -51,7 +51,7 @@ First round
        has it.
      - ``core_reset`` and ``apb_reset``, after an odd and an even number of
        writes
-     - passed (tile-r05, top-r05)
+     - passed (tile-r05, top-r06)
    * - DR-3
      - ``clk`` runs 14.75 times faster than ``pclk``. Two strobes two core
        cycles apart toggle an event bit 0, 1, 0 within one ``pclk`` period,
@@ -62,7 +62,7 @@ First round
        one clears through a handshake that the core acknowledges.
      - ``strobe`` (strobes 1 to 14 cycles apart), ``saturation`` (1, 2 and 3
        cycles)
-     - passed (tile-r05, top-r05)
+     - passed (tile-r05, top-r06)
    * - DR-4
      - ``scan_en`` sent to the tiles through a register: after a shift,
        ``scan_en`` falls for one capture pulse, but the tiles still see 1 and
@@ -74,8 +74,8 @@ First round
      - ``gaps`` (``test_mode`` reaches every clock gate in one cycle), scan
        shift simulation with load, one capture pulse and unload through every
        chain
-     - ``gaps`` passed (tile-r05, top-r05). Scan shift simulation passed
-       on the final netlists of tile-r05 (4 chains) and top-r05 (13 chains,
+     - ``gaps`` passed (tile-r05, top-r06). Scan shift simulation passed
+       on the final netlists of tile-r05 (4 chains) and top-r06 (13 chains,
        the tiles' netlists included)
    * - DR-5
      - Top tree balanced to the tile pins, with the tile's 150 ps of insertion
@@ -90,9 +90,10 @@ First round
      - Flat timing across the hierarchy at SS and FF in both modes, with the
        output and top-to-tile paths reported by name. Port budgets and the
        skew of port registers in each level's sign-off
-     - passed: sign-off (tile-r05, top-r05), and flat timing of top-r05 at
-       SS and FF in both modes. Worst flat hold is 6.4 ps at FF, and the
-       south output path has 106.5 ps of setup at SS
+     - passed: sign-off (tile-r05, top-r06), and flat timing of top-r06 at
+       SS and FF in both modes, by boundary class (run boundary-r01). Worst
+       flat hold is 6.5 ps at FF, and the south output path has 106.6 ps of
+       setup at SS
    * - DR-6
      - One Horner step per stage: eight partial products and the addend need
        four 3:2 levels and a 20-bit add, about 673 ps in LVT at SS before
@@ -113,7 +114,7 @@ First round
        clock, which runs through a gap. The system strobes again after a gap,
        and taps beside a gap take zero (DR-10).
      - ``gaps``
-     - passed (tile-r05, top-r05)
+     - passed (tile-r05, top-r06)
    * - DR-8
      - SEQ_LEN = 127. CTRL is written, then SEQ_LEN = 64 20 ns later. The wrap
        falls on the ``pclk`` edge that updates SEQ_LEN, and the core takes a
@@ -124,7 +125,7 @@ First round
        write wins.
      - ``apb`` (writes at every offset within one ``pclk`` period),
        ``strobe`` (strobe against a change)
-     - passed (tile-r05, top-r05)
+     - passed (tile-r05, top-r06)
    * - DR-9
      - ``presetn`` rises just before a ``pclk`` edge and the master starts a
        write. ``apb_pready`` is 1 while the synchronized reset still holds the
@@ -132,7 +133,7 @@ First round
      - minor
      - ``apb_pready`` is 0 while the synchronized reset is asserted.
      - ``apb_reset`` (an access during reset and in the first cycle after)
-     - passed (tile-r05, top-r05)
+     - passed (tile-r05, top-r06)
    * - DR-10
      - The first valid block after reset takes samples 0 and 1 of its
        predecessor from a reset cycle, so a four-state simulation shows X on
@@ -144,8 +145,8 @@ First round
        been received since reset.
      - Four-state reset simulation with X on the bus in idle cycles,
        ``gaps``, ``saturation``
-     - passed: testbench runs (tile-r05, top-r05), and the four-state
-       reset check on the RTL and on the final netlists of top-r05 (no
+     - passed: testbench runs (tile-r05, top-r06), and the four-state
+       reset check on the RTL and on the final netlists of top-r06 (no
        control output unknown after reset)
    * - DR-11
      - S = 2: a row holds 32 entries, and 128 rows hold 4,096 samples against
@@ -163,7 +164,7 @@ First round
        and whole rows keep one read per macro per cycle. The plan states that
        such periods are not supported.
      - ``sequence`` (1 and 128 rows, a 64-sample period unrolled to 192)
-     - passed (tile-r05, top-r05)
+     - passed (tile-r05, top-r06)
    * - DR-13
      - A valid register gated with its stage's data: after one valid block
        followed by idle cycles, ``out_valid`` stays high and the block
@@ -172,7 +173,7 @@ First round
      - The valid chain runs every cycle, and only the data registers are
        gated.
      - ``gaps`` (a single valid block between idle cycles)
-     - passed (tile-r05, top-r05)
+     - passed (tile-r05, top-r06)
    * - DR-14
      - Formation straight after the macro read: 240 ps for the read with the
        10% derate leaves about 418 ps for the route, an 11-bit add, saturation
@@ -181,7 +182,7 @@ First round
      - The read data is registered and the read starts a cycle earlier.
        ``dly_word`` and ``dly_sync`` are captured at the west edge.
      - Placed timing of the top at SS
-     - passed: setup +18.8 ps at SS (top-r05), an estimate through the
+     - passed: setup +16.1 ps at SS (top-r06), an estimate through the
        macros
    * - DR-15
      - A column pitch of 58 um is 1,208.33 M5 pitches and a row pitch of 61 um
@@ -191,7 +192,7 @@ First round
      - Tile origins on a common grid of the track pitches (superseded by
        DR-18).
      - Pin alignment count
-     - passed: 0 misaligned pins in 4,974 connections (top-r05)
+     - passed: 0 misaligned pins in 4,974 connections (top-r06)
    * - DR-16
      - The whole-die utilization counts macros and tiles (about 81%), while
        the top's cells over all free area give about 20%. A region 46 um wide
@@ -204,7 +205,7 @@ First round
        netlist with four macros in a row, it was 44.928 um, the row's width.
        With three macros a row and a pair at the west edge it is 38.016 um.
      - Floorplan check (utilization)
-     - passed: 64.85% (top-r05), after 47.1% in top-r04
+     - passed: 64.87% (top-r06), after 47.1% in top-r04
 
 Second round
 ============
@@ -229,7 +230,7 @@ Second round
      - States in Q10.2, output at the input's LSB with two bits of headroom,
        rounded half up. The bounds were found by exhaustive evaluation.
      - ``saturation`` (worked example), ``vectors``
-     - passed (tile-r05, top-r05)
+     - passed (tile-r05, top-r06)
    * - DR-18
      - Origins on a 0.192 um grid line up the tracks only. A row pitch of
        61.056 um is 2,261.33 fins (27 nm) and a column pitch of 58.176 um is
@@ -239,4 +240,71 @@ Second round
      - Tile origins on a 1.728 um grid, common to fins, gates and the M4 to M7
        tracks. Pitches of 63.936 and 65.664 um for the built tile.
      - Floorplan check (channels and origin grid), pin alignment count
-     - passed: every origin on the grid, 0 misaligned pins (top-r05)
+     - passed: every origin on the grid, 0 misaligned pins (top-r06)
+
+Closure
+=======
+
+These findings came from reading the finished design: timing across the tile
+boundaries class by class, the paths through the typical-only table view,
+and the hand-off views as chip integration reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - CL-1
+     - Tile 0's wrap registers load from the ``adc_data`` pins, whose minimum
+       budget is 0 ps, and are clocked about 37 ps after the reference
+       register at FF. Flat timing of top-r05 read 10.0 ps of hold there in
+       shift mode, the least of any class across a tile edge.
+     - minor
+     - The top's hold repair takes 12 ps more at tile 0's clock pin (its own
+       run only; sign-off's constraints are unchanged).
+     - Flat timing by boundary class (run boundary-r01)
+     - passed: 21.8 ps in shift, 23.6 ps functional, at FF (top-r06)
+   * - CL-2
+     - With CL-1's margin alone, hold repair gave the ``dly_word`` paths a
+       third hold buffer: 9.7 ps of setup at SS in the top's own timing, 2.4
+       ps in flat timing, whose budgets count from a reference register
+       about 7 ps later.
+     - minor
+     - Hold repair keeps 12 ps of setup in hand.
+     - Sign-off setup at SS; flat timing
+     - passed: sign-off and flat setup in the README (top-r06)
+   * - CL-3
+     - The table macros' view is typical only, with 10% on its delays and
+       nothing on its checks. The kit's flop moves 1.48 times slower at SS
+       and 0.71 times at FF, so the view could be 83.5 ps early on a read at
+       SS and 40.5 ps late at FF, and its checks 24 ps short at SS.
+     - minor
+     - Each macro path's slack measured against that allowance at both
+       corners. All are covered (tightest: the write port's hold at FF,
+       12.5 ps against 5 ps), so no margin was added at the macro pins.
+     - Run boundary-r01, section Paths through the table macros
+     - passed, an estimate (top-r06)
+   * - CL-4
+     - The hand-off constraints sourced a helper from the sign-off command's
+       installation to place the port budgets, so an integrator's timer could
+       not read them.
+     - serious
+     - ``make handoff`` writes plain SDC for each level, mode and corner,
+       with each budget counted from a named reference register, and reads
+       each hand-off set back into a fresh session.
+     - Hand-off read-back (``make handoff-sdc``) and its self-test
+     - passed: 8 sets within 0.01 ps of the layout's own timing (top-r06)
+   * - CL-5
+     - The layout's final timing report loads SS and FF in one session. Its
+       FF setup slack of the top (126.7 ps) differs from one corner alone
+       (131.6 ps) by 4.9 ps.
+     - minor
+     - None in the report, which informs only: sign-off, flat timing and the
+       hand-off read-back load one corner a session.
+     - Hand-off read-back
+     - open: the report's FF figures read a few ps off

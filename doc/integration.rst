@@ -6,7 +6,23 @@ Plumbago-FJC integration
 takes the 768-bit ADC bus of the deskew block on its south edge and drives the
 960-bit result bus to the equalizer from its north edge. The delay word, the
 strobe and APB enter on the west edge. These notes cover what chip integration
-needs beyond the port list and register map in Plumbago-FJC interface.
+needs beyond the port list and register map in Plumbago-FJC interface
+(sections Ports and Registers), which are not repeated here.
+
+Outline and layers
+==================
+
+- The die is 547.668 um by 131.760 um (72,160.7 um2), with the origin at its
+  south-west corner. Its abstract is ``fjc_top.lef`` (section Hand-off).
+- Signals use M1 to M7. M8 and M9 carry the macro's own supply mesh, and the
+  supply pins are the M9 straps (section Power).
+- The abstract closes M1 to M8 over the whole die and M9 between the supply
+  straps, so the chip routes no wire across the macro. Chip wires may run up
+  to the die's edge on every layer; the macro keeps no halo of its own beyond
+  its outline, and its edge strips (3.456 um on the south and east sides,
+  3.510 um on the north) hold only its port buffers and fill.
+- Pin sides and layers are in section Pins, and every pin's position in the
+  pin order files.
 
 Clocks
 ======
@@ -15,11 +31,45 @@ Clocks
   relation between them. Neither may stop while its domain is being reset.
 - The macro's tree is balanced so that the top's flops, the table macros'
   read clocks and the tiles' flops share one arrival. The insertion from the
-  ``clk`` pin is at most 650 ps to every flop. The mean arrival is about
-  381 ps at SS and 242 ps at FF, and flat timing puts every flop between 349
-  and 428 ps at SS (run top-r05). Plumbago-FJC plan, section Clock tree,
-  gives the figures by level and corner, and the chip's tree balances the
-  deskew block and the equalizer against them.
+  ``clk`` pin is at most 650 ps to every flop. The chip's tree balances the
+  deskew block and the equalizer against the mean arrival below.
+
+.. list-table:: Clock insertion from the pin to every register (flat timing, top-r06)
+   :header-rows: 1
+   :widths: 14 10 18 30 28
+
+   * - Clock
+     - Corner
+     - Mean at the top's flops
+     - Every flop, earliest to latest
+     - Spread inside one tile
+   * - ``clk``
+     - SS
+     - 381.1 ps
+     - 349.6 to 427.9 ps (50,444 pins)
+     - about 72 ps (tile 0: 355.4 to 427.9 ps)
+   * - ``clk``
+     - FF
+     - 242.1 ps
+     - 221.4 to 276.0 ps
+     - about 46 ps (tile 0: 230.0 to 276.0 ps)
+   * - ``pclk``
+     - SS
+     - 81.7 ps
+     - 73.0 to 99.8 ps (88 pins)
+     - no tile registers
+   * - ``pclk``
+     - FF
+     - 50.1 ps
+     - 43.9 to 62.1 ps
+     - no tile registers
+
+  The mean is the layout's own timing (``build/fjc_top/final_timing.txt``
+  and the hand-off constraints' reference, section Hand-off); the ranges are
+  from flat timing, which reads the early and late arrival of every
+  register with the 5% derates. The tiles' means lie within 4 ps of the top's
+  (377.3 to 381.3 ps at SS). The macro's ``clk`` skew between its own
+  registers is 9 ps by sign-off (run top-r06).
 - Port budgets count from that mean arrival, as Plumbago-FJC interface,
   section Ports, gives them.
 - In scan shift both clocks run at 100 MHz and are driven in phase by the
@@ -29,12 +79,13 @@ Resets
 ======
 
 Both resets are active low, may be asserted at any time and must stay low for
-the minimum length in Plumbago-FJC interface, section Resets, with both clocks
-running. The macro synchronizes the release
+at least 40 ns, alone or together, with both clocks running (Plumbago-FJC
+interface, section Resets), which is 59 ``clk`` and 4 ``pclk`` periods at
+the fastest clocks; the same length holds from any state at power-up. The macro synchronizes the release
 itself. A reset of one domain leaves the other running, and the table keeps
 its contents through both.
 
-We expect this bring-up order:
+The bring-up order is:
 
 #. Hold ``rst_n`` and ``presetn`` low for that length with both clocks
    running, then release them in either order.
@@ -73,17 +124,126 @@ the new value of that entry.
 Power
 =====
 
-- The supply pins are the M9 straps of an M8 and M9 mesh, 1.6 um wide at a
-  pitch of 10.8 um over the whole macro. The chip's grid must connect to them
-  across the whole macro, and not along its edges only.
+- The supply pins are ``VDD`` and ``VSS``, the M9 straps of an M8 and M9
+  mesh, 1.6 um wide at a pitch of 10.8 um over the whole macro (50 ``VDD``
+  and 51 ``VSS`` pin shapes). The chip's grid must connect to them across the
+  whole macro, not along its edges only, from M9 or a layer above it; M8 and
+  M9 are the macro's own, and the chip's grid keeps off them inside the
+  outline.
 - The macro's share of the static IR drop of 2% on each rail is 1.5% in the
   top and 0.5% in the tiles. Measured with ideal supplies at the M9 pins, the
-  worst rail drops 1.30% in the top (run top-r05, an estimate, since the table
-  macros count as 2 mW) and 0.39% in a tile (run tile-r05). The chip's own
+  worst rail drops 1.30% in the top (run top-r06, an estimate, since the table
+  macros' power is assumed) and 0.39% in a tile (run tile-r05). The chip's own
   drop to the M9 pins comes on top of it.
-- The figures assume 2 mW for each of the eight table macros. The power of the
-  logic comes from the sustained workload of the testbench.
 - Signals are routed on M1 to M7. M8 and M9 above the macro carry power only.
+
+Power at the testbench's sustained workload, by the sign-off command's power
+check, at the typical corner (TT, 0.70 V, 25 C), with the activity of the
+testbench's workload window (3,241.5 to 4,485 ns of the run, every lane
+busy) from a simulation without cell delays, so glitch power is left out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Part
+     - Power
+     - Source
+   * - One tile
+     - 16.81 mW
+     - run tile-r05, the tile's own testbench
+   * - Sixteen tiles
+     - 268.97 mW
+     - each counted with its own run's 16.81 mW (run top-r06)
+   * - The top's own cells
+     - 11.66 mW
+     - run top-r06
+   * - Eight table macros, 2 mW each
+     - 16.00 mW
+     - estimate: the limits' figure for the macro
+   * - Whole block with the macros at 2 mW
+     - 296.6 mW
+     - sum of the rows above
+   * - Whole block as sign-off counts it
+     - 331.6 mW
+     - run top-r06: each macro at 6.37 mW, its Liberty's internal power at
+       the workload (4.37 mW) plus the 2 mW; an estimate
+
+Leakage is 1.05 mW of the top's figure and 0.02 mW of a tile's, at TT. The
+slow and fast corners' power was not run.
+
+APB
+===
+
+The register map, the access rules and the crossing times are in
+Plumbago-FJC interface, sections Registers, APB transfers and Crossing
+times. Every transfer completes with ``apb_pready``; ``apb_pslverr`` is as
+that section gives it.
+
+Timing at the ports
+===================
+
+Each interface's port budget (specification, port budgets; Plumbago-FJC
+interface, section Timing at the ports) is the share of the period outside
+the macro, counted from the mean clock arrival at the macro's registers. The
+table sets the top's Liberty view beside it, at SS and FF: the worst setup
+and hold time at the interface's input pins, or the longest and shortest
+clock to output at its output pins, read from the view at a 20 ps transition
+on the clock and data pins and the constraints' 3 fF load. The margins are
+
+- for an input, setup: period - setup time - (mean arrival + outside
+  maximum); hold: mean arrival + outside minimum - hold time;
+- for an output, setup: period + mean arrival - outside maximum - longest
+  clock to output; hold: shortest clock to output - (mean arrival + outside
+  minimum).
+
+A positive margin is what the macro leaves beyond its budget, before the
+chip's own derates and clock uncertainty, which the view leaves out and the
+chip's timer adds. The sign-off of the macro itself times the same ports with
+the 5% derates and the uncertainties (20 ps setup, 8 ps hold) in its
+constraints; its slacks are in the README. The scan ports are shown in the
+functional mode, as the view carries it; in shift mode their budgets are 3 ns
+of a 10 ns period.
+
+.. include:: budgets_table.rst
+
+The resets have no clocked budget: each must reach every register within one
+period of its own clock (``set_max_delay`` in the constraints).
+
+What rests on the typical-only table view
+=========================================
+
+The kit's table macro (``fakeregfile_128x64``) has a typical view only, which
+every corner reads, with its cell delays derated by 10%. So these figures are
+estimates:
+
+- the timing of every path into and out of the eight table macros: the read
+  address and enable (``clk``), the read data into the table registers, and
+  the APB write port (``pclk``). Run boundary-r01, section Paths through the
+  table macros, measures each against the view's uncertainty at SS and FF;
+  all keep more slack than the allowance, and the tightest is the write port,
+  12.5 ps of hold at FF against 5 ps;
+- the power and static drop of the top, which count 2 mW for each macro;
+- the macros' layout, which is an empty cell in the GDS, so the deck and the
+  router see only their abstract.
+
+Open items
+==========
+
+- The eight table macros' views are typical-only (above).
+- The sign-off deck samples 154 of the top's 770 windows, as the command
+  draws them; four draws passed, and windows that no draw reached are not
+  checked.
+- The top's utilization is 64.87% by the project's check, inside the
+  specification's 62 +/- 3% by 0.13 points.
+- Hold is thin at the top: 6.5 ps at FF, on a scan link between two table
+  registers (sign-off and flat timing agree).
+- Under ``test_mode``, ``out_valid`` at the first edge after a reset's fall
+  and the APB side's response to a reset shorter than a ``pclk`` period are
+  not specified, and the testbench leaves them open.
+- The floorplan departs from the plan of record's macro arrangement (four
+  per long edge): three along each long edge and a pair at the west edge
+  (Plumbago-FJC plan, section Top region).
 
 Pins
 ====
@@ -141,27 +301,48 @@ and for checks inside the top.
      - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
        (0.77 V, 0 C). Each corner is written in a session of its own, from the
        final SPEF and the tiles' models of the same corner.
-   * - ``fjc_top_view_ss.sdc`` and the TT and FF copies
-     - The functional constraints that the models were written with
    * - ``fjc_top.v``
      - Final netlist with the scan chains, without tap and fill cells
    * - ``fjc_top.spef``
      - Parasitics of the level's own nets. The tiles' wires are inside their
        models.
-   * - ``fjc_top_func.sdc``, ``fjc_top_shift.sdc``
-     - Constraints of the functional and scan shift modes, as signed off
+   * - ``fjc_top_func_ss.sdc``, ``fjc_top_func_ff.sdc``,
+       ``fjc_top_shift_ss.sdc``, ``fjc_top_shift_ff.sdc``
+     - Constraints of the functional and scan shift modes at each corner, as
+       signed off, written out as plain SDC. Each port budget counts from a
+       named reference register (``-reference_pin``), the one nearest the
+       mean clock arrival at that corner, so the files need nothing but the
+       netlist.
    * - ``fjc_top_pins.csv``
      - Pin order, as committed in ``doc/pins``
 
 The models leave out the input driver and the design-wide 5% derate, because
 the level above applies its own. The top's models keep the 10% on the table
-macros, which stands for their typical-only view. Every SDC file takes the
-reference point of the port budgets from the sign-off command's SDC helper,
-so a timer that reads them must load it too.
+macros, which stands for their typical-only view. The models carry the
+functional mode.
+
+``make handoff`` writes the constraint files from the project's constraints
+on the final layout (``scripts/handoff_sdc.tcl``), and reads each hand-off
+set (netlist, SPEF, the Liberty of the corner, and the file) back into a
+fresh OpenSTA session. It fails on a constraint that finds no object, on an
+unconstrained endpoint, or on a worst slack more than 1 ps from the layout's
+own timing of that corner and mode, and a self-test sees it fail on three
+faulty copies. Two things an integrator's timer needs beyond the files:
+
+- In shift mode, OpenSTA passes no rising edge through an ``ICG`` cell whose
+  test enable is held at 1, which leaves the flops behind each clock gate
+  unclocked. The read-back makes each gate's ``SE`` pin a don't-care
+  (``set_logic_dc``, an OpenSTA command outside SDC); a timer that passes the
+  edge needs nothing.
+- 19 endpoints of the top in shift mode and none in the functional mode are
+  bounded only by a path-delay bound from an unclocked reset port (``rst_n``
+  into the tiles and ``presetn`` to ``apb_pready``), with no hold check, as
+  the constraints give the resets. OpenSTA's check_setup lists them as
+  unconstrained; the read-back counts them apart.
 
 The timing through the table macros rests on their typical-only view, so
-every figure that passes through them is an estimate. The README gives the
-state of sign-off.
+every figure that passes through them is an estimate (section What rests on
+the typical-only table view). The README gives the state of sign-off.
 
 Pin orders
 ----------

@@ -361,18 +361,18 @@ own tree is kept short to leave the top room to balance.
    * - Tile ``clk`` pin to the tile's flops, mean (tile-r05)
      - 138.5
      - 84.4
-   * - Top's flops, mean (top-r05)
-     - 380.7
-     - 242.3
-   * - Tiles' flops, mean of each tile (top-r05)
-     - 376.4 to 381.1
-     - 243.1 to 246.6
-   * - Macros' ``rclk`` (top-r05)
-     - 381.5 to 388.3
-     - 242.0 to 247.9
-   * - Every flop, flat (top-r05)
-     - 349.3 to 427.9
-     - 221.6 to 275.7
+   * - Top's flops, mean (top-r06)
+     - 381.1
+     - 242.1
+   * - Tiles' flops, mean of each tile (top-r06)
+     - 377.3 to 381.3
+     - 243.9 to 247.1
+   * - Macros' ``rclk`` (top-r06)
+     - 381.8 to 388.7
+     - 241.8 to 247.7
+   * - Every flop, flat (top-r06)
+     - 349.6 to 427.9
+     - 221.4 to 276.0
    * - Limit
      - 650
      - 650
@@ -384,7 +384,7 @@ final netlists and parasitics and measures every flop, latch and macro clock
 pin of the sixteen tiles and the top. The latest arrival leaves 222.1 ps of
 the 650 ps at SS. Port registers at both levels must lie within 5% of the
 period (33.9 ps) of their level's mean arrival. Sign-off measured 5.0 ps in
-the tile (tile-r05) and 3.3 ps in the top (top-r05) at SS.
+the tile (tile-r05) and 3.3 ps in the top (top-r06) at SS.
 
 Crossings
 ---------
@@ -644,9 +644,9 @@ Utilization
 - **Top:** the top's own cells over the free area of the top region, 62%. The
   free area is the region west of column 0 less the macros and their halos.
   The channels and strips hold only repeaters, ties and port buffers, and are
-  left out. The project's check reads 64.85% on the routed top (1,615.9 um2
-  of cells over 2,491.9 um2, run top-r05), within its window of 3 points
-  around the target but only 0.15 points inside it. The placement stage reads
+  left out. The project's check reads 64.87% on the routed top (2,491.9 um2
+  of free area, run top-r06; 64.85% in top-r05), within its window of 3
+  points around the target but only 0.13 points inside it. The placement stage reads
   62.5%, and the tree, hold buffers and repair add the rest. The next step of
   the region's width on the origin grid, 39.744 um, would read about 59%.
 
@@ -923,7 +923,7 @@ project script holds SLVT to 28% of each level's cells.
 
    * - Figure
      - Tile (tile-r05)
-     - Top (top-r05)
+     - Top (top-r06)
      - Limit
    * - Static drop, worst rail
      - 0.39%
@@ -931,7 +931,7 @@ project script holds SLVT to 28% of each level's cells.
      - 0.5% and 1.5%
    * - SLVT share of the cells
      - 6.2% (899 of 14,590)
-     - 11.6% (1,585 cells)
+     - 11.6%
      - 28%
 
 The top's drop rests on the 2 mW assumed for each table macro, whose views

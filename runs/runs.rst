@@ -22,6 +22,8 @@ top-r05a    2026-12-24  fjc_top   detailed route   30.0      0.0       8.2      
 top-r05b    2026-12-24  fjc_top   sign-off         8.2       0.0       4.7       0           248    1825.1 um2
 top-r05c    2026-12-24  fjc_top   detailed route   9.2       0.0       8.6       0           412    --
 top-r05     2026-12-24  fjc_top   sign-off         18.8      0.0       6.4       0           0      1840.4 um2
+top-r06a    2026-12-24  fjc_top   flat timing      9.7       0.0       6.5       0           0      --
+top-r06     2026-12-24  fjc_top   sign-off         16.1      0.0       6.5       0           0      1844.7 um2
 ==========  ==========  ========  ===============  ========  ========  ========  ==========  =====  ==========
 
 - tile-p01: placed with ideal clocks. The scan chains were not stitched yet.
@@ -50,6 +52,11 @@ top-r05     2026-12-24  fjc_top   sign-off         18.8      0.0       6.4      
   cells set the region's width (38.016 um, 64.85% utilization). Strap drift, clipped macro
   stacks and the second macros' pin phase were found and fixed on the way; signed off (record
   top-r05).
+- top-r06a: top-r05 rebuilt from the clock tree with 12 ps more hold margin into tile 0. The
+  dly_word inputs lost setup to a third hold buffer (2.4 ps flat); not kept (record top-r06).
+- top-r06: as top-r06a, with hold repair keeping 12 ps of setup. The wrap registers of tile 0
+  go from 10.0 to 21.8 ps of hold in flat timing; signed off under the locked die-area goals
+  (records top-r06 and boundary-r01).
 
 A clean clone of commit 33dea0f then ran ``make signoff`` in one piece: both levels rebuilt from
 RTL to GDS, SIGNOFF PASS at both, and every own script passed (flat timing in four runs, scan

@@ -20,16 +20,16 @@ fjc_top,bench_cycles,6632
 fjc_top,bench_samples_per_cycle,48
 fjc_top,bench_workload_end_ns,4485
 fjc_top,bench_workload_start_ns,3241.5
-fjc_top,cell_area_um2,1840.36
+fjc_top,cell_area_um2,1844.71
 fjc_top,core_area_um2,71865
 fjc_top,die_area_um2,72160.7
 fjc_top,excepted_endpoints,518
 fjc_top,exceptions,19
-fjc_top,hold_slack_ns,0.006433
+fjc_top,hold_slack_ns,0.006497
 fjc_top,max_delays_ns,10.6779
 fjc_top,period_ns,0.6779
-fjc_top,power_mw,331.577
-fjc_top,setup_slack_ns,0.018779
+fjc_top,power_mw,331.602
+fjc_top,setup_slack_ns,0.016117
 fjc_top,synth_cells,7881
 fjc_top,timed_endpoints,28066
-fjc_top,wire_length_um,97196.7
+fjc_top,wire_length_um,97207.8
