@@ -64,12 +64,13 @@ Clocks
      - 43.9 to 62.1 ps
      - no tile registers
 
-  The mean is the layout's own timing (``build/fjc_top/final_timing.txt``
-  and the hand-off constraints' reference, section Hand-off); the ranges are
-  from flat timing, which reads the early and late arrival of every
-  register with the 5% derates. The tiles' means lie within 4 ps of the top's
-  (377.3 to 381.3 ps at SS). The macro's ``clk`` skew between its own
-  registers is 9 ps by sign-off (run top-r06).
+The mean is the layout's own timing (``build/fjc_top/final_timing.txt`` and
+the hand-off constraints' reference, section Hand-off); the ranges are from
+flat timing, which reads the early and late arrival of every register with
+the 5% derates. The tiles' means lie within 4 ps of the top's (377.3 to 381.3
+ps at SS). The skew between the top's own registers is 9 ps by sign-off (run
+top-r06).
+
 - Port budgets count from that mean arrival, as Plumbago-FJC interface,
   section Ports, gives them.
 - In scan shift both clocks run at 100 MHz and are driven in phase by the

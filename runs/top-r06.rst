@@ -21,22 +21,22 @@ A second build from the clock tree with the same inputs gave the same DEF,
 netlist and SPEF. The whole sign-off then passed (``signoff run --record``,
 since the top's slack moved more than 2% from the recorded figures).
 
-========================================  ==========  ==========
-figure                                    top-r05     top-r06
-========================================  ==========  ==========
-verdict                                   PASS        PASS
-setup WNS, slow corner                    18.8 ps     16.1 ps
-hold WNS, fast corner                     6.4 ps      6.5 ps
-die area (goal: at most 72,400 um2)       --          72,160.7 um2
-static drop, worst rail (estimate)        1.30 %      1.30 %
-DRC markers beyond a stock block's        0           0
-cell area                                 1,840.4 um2 1,844.7 um2
-top utilization (project check)           64.85 %     64.87 %
-SLVT share of the top's cells             11.6 %      11.6 %
-flat setup, func SS                       11.7 ps     8.7 ps
-flat hold, func FF                        6.4 ps      6.5 ps
-wrap register of tile 0, hold FF (flat)   10.0 ps     21.8 ps
-========================================  ==========  ==========
+========================================  ============  ============
+figure                                    top-r05       top-r06
+========================================  ============  ============
+verdict                                   PASS          PASS
+setup WNS, slow corner                    18.8 ps       16.1 ps
+hold WNS, fast corner                     6.4 ps        6.5 ps
+die area (goal: at most 72,400 um2)       --            72,160.7 um2
+static drop, worst rail (estimate)        1.30 %        1.30 %
+DRC markers beyond a stock block's        0             0
+cell area                                 1,840.4 um2   1,844.7 um2
+top utilization (project check)           64.85 %       64.87 %
+SLVT share of the top's cells             11.6 %        11.6 %
+flat setup, func SS                       11.7 ps       8.7 ps
+flat hold, func FF                        6.4 ps        6.5 ps
+wrap register of tile 0, hold FF (flat)   10.0 ps       21.8 ps
+========================================  ============  ============
 
 The die-area goal is new in the locked limits; top-r05 was not judged on it.
 The worst setup path at SS is still a ``dly_word`` input into the
