@@ -15,12 +15,14 @@ central channel and the top region at the west end.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`; its release note is `doc/release-1.0.rst`. It is
+Release 1.0 is commit 0b01354, tagged `v1.0`; its release note is `doc/release-1.0.rst`. It is
 signed off at both levels: tile run tile-r05 (layout commit e6b601c) and top run top-r06 (layout
-commit 90b4f05), both under the locked limits with their die-area goals. The runs/ records of the
-release's clean-clone sign-off (`make release`: the sign-off command with its release bars at both
-levels, every own script, and the hand-off with its read-back) follow the release commit, and
-runs/release-1.0.rst gives their outcome.
+commit 90b4f05), under the locked limits with their die-area goals. A clean clone of 0b01354 ran
+`make release` in one piece (36 minutes on 15 cores): SIGNOFF PASS at both levels with the sign-off
+command's release bars, every own script passed, and `make handoff` passed with its read-back;
+every sign-off figure equalled the working checkout's (run record `runs/release-1.0.rst`).
+`.ci/run` passed from another clean clone of 0b01354 with an empty HOME in 12 minutes. The
+hand-off checksums are in the release note. The commits after 0b01354 add only these records.
 
 ## Targets and results
 
