@@ -393,12 +393,19 @@ until the core has taken the configuration, so its reset value is 1.
 - **STROBE_SEEN** is set by every strobe sampled while the core is out of
   reset.
 - **SAT_SEEN** is set when, for some slot c and some sample n, the sum
-  ``W + J[n]`` lies outside -256 to 255 and ``W`` comes from a word sampled
-  since the core reset. A slot need not hold a valid block to set it. A
-  saturation of the table entries alone, before any delay word, is not
-  flagged.
+  ``W + J[n]`` lies outside -256 to 255. Before the first delay word after
+  the core reset ``W`` is 0, so table entries that saturate on their own set
+  the flag. A slot need not hold a valid block to set it. The core edge that
+  sets the flag for slot c lies between edges c - 6 and c.
 - A write of 1 to STROBE_SEEN or SAT_SEEN clears it. A write of 0, or to BUSY,
   has no effect.
+
+.. note::
+
+   This note describes release 1.1. In release 1.0, SAT_SEEN was set only
+   when ``W`` came from a delay word sampled since the core reset, so table
+   entries that saturated on their own went unflagged until the first word
+   arrived. Nothing else differs between the two releases.
 
 APB transfers
 -------------
