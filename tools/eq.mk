@@ -25,6 +25,12 @@ eq_libs_fjc_top := $(eq_libs) $(eq_nldm)/fakeregfile_128x64.lib
 eq_boxes_fjc_top := --blackbox fjc_tile
 eq_clocks_fjc_top := 'clk', 'pclk'
 
+# The ECO of the top is compared with its patched RTL, as the top is with its own.
+eq_rtl_fjc_top_eco = $(eco_top_rtl)
+eq_libs_fjc_top_eco := $(eq_libs_fjc_top)
+eq_boxes_fjc_top_eco := $(eq_boxes_fjc_top)
+eq_clocks_fjc_top_eco := $(eq_clocks_fjc_top)
+
 # Job lines that only some checks need. With two clocks the pulse guard is off, so
 # crossings and glitches are left to the crossing check. A stitched netlist is compared
 # in functional mode: scan_en is held low and the chain outputs leave both designs.
@@ -38,7 +44,7 @@ eq_strip_scan_out = perl -0pe 's/\bscan_out\s*$(eq_comma)\s*//; s/$(eq_comma)\s*
 define run_eq
 @rm -rf $(@D) && mkdir -p $(@D)/in
 @echo "equivalence of $(1) $(2)"
-@gatesyn ref --top $(1) --threads $(EQ_THREADS) $(foreach lib,$(eq_libs_$(1)),--lib $(lib)) \
+@gatesyn ref --top $(call base_level,$(1)) --threads $(EQ_THREADS) $(foreach lib,$(eq_libs_$(1)),--lib $(lib)) \
   $(eq_boxes_$(1)) $(call eq_scan_ref,$(1),$(5)) --findings $(@D)/in/findings.txt \
   -o $(@D)/in/ref.v $(eq_rtl_$(1)) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 @$(if $(5),$(eq_strip_scan_out),cat) $(3) > $(@D)/in/net.v
@@ -46,8 +52,8 @@ define run_eq
 @{ echo "input_paths:"; \
    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-   echo "verilog_design1_top: '$(1)'"; \
-   echo "verilog_design2_top: '$(1)'"; \
+   echo "verilog_design1_top: '$(call base_level,$(1))'"; \
+   echo "verilog_design2_top: '$(call base_level,$(1))'"; \
    echo "liberty_files: [$(subst $(eq_space),$(eq_comma)$(eq_space),$(strip $(foreach lib,$(eq_libs_$(1)),'$(lib)')))]"; \
    echo "mode: replace"; \
    echo "golden_x: free"; \

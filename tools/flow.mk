@@ -4,10 +4,12 @@ PYTHON ?= python3
 
 # LEVELS
 # A level's RTL comes from its design description, its layout scripts from flow/<short name>,
-# and the layout is timed with its functional constraints.
+# and the layout is timed with its functional constraints. An ECO level (<level>_eco) shares
+# the scripts and constraints of its level.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-layout_dir = flow/$(patsubst fjc_%,%,$(1))
-layout_sdc = constraints/$(1)_func.sdc
+base_level = $(patsubst %_eco,%,$(1))
+layout_dir = flow/$(patsubst fjc_%,%,$(call base_level,$(1)))
+layout_sdc = constraints/$(call base_level,$(1))_func.sdc
 
 # CONTENT KEYS
 # A stage's key holds the tool versions and the hashes of its inputs, and is rewritten only when

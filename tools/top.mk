@@ -51,12 +51,15 @@ build/fjc_top/9_final.key: build/fjc_top/8_route.odb FORCE
 	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/final.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
 
 # TOP VIEWS
-# These stand in for the generic view keys of flow.mk. Each corner's model of the top reads
-# the tile's model of that corner, so the tile's views go into the keys.
-top_view_keys := $(foreach corner,ss tt ff,build/fjc_top/10_views_$(corner).key)
+# These stand in for the generic view keys of flow.mk, for the top and its ECO. Each corner's
+# model of the top reads the tile's model of that corner, so the tile's views go into the keys.
+top_levels := fjc_top fjc_top_eco
 
-$(top_view_keys): build/fjc_top/10_views_%.key: build/fjc_top/final.odb build/fjc_top/final.spef $(top_tile_done) FORCE
-	$(call refresh_key,$@,$< build/fjc_top/final.spef flow/top/setup.tcl flow/top/views.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+define top_view_keys
+$(foreach corner,ss tt ff,build/$(1)/10_views_$(corner).key): build/$(1)/10_views_%.key: build/$(1)/final.odb build/$(1)/final.spef $(top_tile_done) FORCE
+	$$(call refresh_key,$$@,$$< build/$(1)/final.spef flow/top/setup.tcl flow/top/views.tcl $$(call layout_sdc,fjc_top) $$(top_tile_views))
+endef
+$(foreach level,$(top_levels),$(eval $(call top_view_keys,$(level))))
 
 # TOP STREAM
 # The top's DEF is merged with the tile's layout and the kit's cells by a script of
@@ -68,8 +71,8 @@ top_lefs := $(top_kit)/lef/asap7_tech_1x_201209.lef \
   $(top_kit)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/fjc_tile.lef
 top_cell_gds := $(foreach vt,L R SL,$(top_kit)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-build/fjc_top/final.gds: build/fjc_top/final.def build/fjc_tile/final.gds flow/top/stream.py $(top_tile_views)
-	@echo "stream of fjc_top"
+$(foreach level,$(top_levels),build/$(level)/final.gds): build/%/final.gds: build/%/final.def build/fjc_tile/final.gds flow/top/stream.py $(top_tile_views)
+	@echo "stream of $*"
 	@$(or $(PYTHON_EXE),python3) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(top_kit)/KLayout/asap7.lyt \
 	  --output $(@D)/final.lyt --lef-files $(top_lefs) --reference-dir $(@D) \
 	  > $(@D)/logs/final_gds.log 2>&1 || { tail -20 $(@D)/logs/final_gds.log; exit 1; }
@@ -79,8 +82,8 @@ build/fjc_top/final.gds: build/fjc_top/final.def build/fjc_tile/final.gds flow/t
 	  >> $(@D)/logs/final_gds.log 2>&1 || { tail -20 $(@D)/logs/final_gds.log; exit 1; }
 
 # The picture hides the supply nets, which only the viewer's display controls can do.
-build/fjc_top/final.png: build/fjc_top/final.def flow/top/picture.tcl
-	@echo "picture of fjc_top"
-	@RESULTS_DIR=build/fjc_top QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl \
-	  > build/fjc_top/logs/final_png.log 2>&1 || { tail -20 build/fjc_top/logs/final_png.log; exit 1; }
-	@test -s $@ || { tail -5 build/fjc_top/logs/final_png.log; exit 1; }
+$(foreach level,$(top_levels),build/$(level)/final.png): build/%/final.png: build/%/final.def flow/top/picture.tcl
+	@echo "picture of $*"
+	@RESULTS_DIR=build/$* QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl \
+	  > build/$*/logs/final_png.log 2>&1 || { tail -20 build/$*/logs/final_png.log; exit 1; }
+	@test -s $@ || { tail -5 build/$*/logs/final_png.log; exit 1; }
