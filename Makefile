@@ -11,11 +11,12 @@ include tools/flow.mk
 include tools/top.mk
 include tools/eq.mk
 include tools/sim.mk
+include tools/eco.mk
 
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
-.PHONY: readme-picture help model bench mutants layout place early checks check-scripts eq ci signoff views \
-  flat own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table \
+.PHONY: readme-picture help model eco-sources bench mutants layout place early checks check-scripts eq ci signoff views \
+  flat flat-eco own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table check-boundary-table-eco \
   budgets-table check-budgets-table release
 
 help:
@@ -31,117 +32,163 @@ model:
 
 # FUNCTION
 # Each run gets a folder of its own, because a sign-off run empties its folder first.
-bench:
+bench: eco-sources
 	signoff run signoff/fjc_top.toml --only lock,design,bench,coverage --out build/signoff/fjc_top.bench
 	signoff run signoff/fjc_tile.toml --only lock,design,bench,coverage --out build/signoff/fjc_tile.bench
+	signoff run signoff/fjc_top_eco.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_eco.bench
 
 mutants:
 	signoff run signoff/fjc_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_top.mutants
 	signoff run signoff/fjc_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_tile.mutants
 
+# RELEASE 1.1 SOURCES
+# Release 1.1 is an ECO on release 1.0, whose RTL and testbench stay as they are. The ECO's
+# RTL and testbench are a copy of both under build/eco with the patches in eco/ applied in
+# the order of their names.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+build/eco/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r rtl tb $(@D)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch --quiet --forward --no-backup-if-mismatch -d $(@D) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+eco-sources: build/eco/applied
+
 # LAYOUT
-# Both levels go to their final database, GDS and picture.
-layout: fjc_tile-final fjc_tile-views fjc_top-final
+# Both levels go to their final database, GDS and picture, and the ECO of the top to its own.
+layout: fjc_tile-final fjc_tile-views fjc_top-final fjc_top_eco-final
 place: fjc_tile-place fjc_top-place
 
 early: build/fjc_tile/5_place.def build/fjc_top/5_place.def
 	signoff run signoff/fjc_tile.toml --early build/fjc_tile/5_place.def --out build/signoff/fjc_tile.early
 	signoff run signoff/fjc_top.toml --early build/fjc_top/5_place.def --out build/signoff/fjc_top.early
 
-views: fjc_tile-views fjc_top-views
+views: fjc_tile-views fjc_top-views fjc_top_eco-views
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure: pin alignment, channels,
 # utilization as the plan defines it, SLVT share, pin sides, keep-outs,
-# orientation, layers and chains.
+# orientation, layers and chains. The top and its ECO are checked alike, each
+# under keys of its own.
 TILE_DEF := build/fjc_tile/final.def
 TOP_DEF := build/fjc_top/final.def
+ECO_DEF := build/fjc_top_eco/final.def
 TILE_LEF := build/fjc_tile/views/fjc_tile.lef
 OWN := scripts/own_check.sh
+
+# $(1) DEF of the top, $(2) prefix of the keys
+define top_checks
+$(OWN) $(2)_pin_alignment $(PYTHON) scripts/check_pin_alignment.py --def $(1) --lef $(TILE_LEF)
+$(OWN) $(2)_channels $(PYTHON) scripts/check_channels.py --def $(1) --lef $(TILE_LEF)
+$(OWN) $(2)_utilization $(PYTHON) scripts/check_utilization.py --level top --def $(1) --lef $(TILE_LEF)
+$(OWN) $(2)_slvt $(PYTHON) scripts/check_slvt.py --def $(1)
+$(OWN) $(2)_floorplan $(PYTHON) scripts/check_floorplan.py --level top --def $(1) --lef $(TILE_LEF) --chains 13
+endef
 
 check-scripts:
 	scripts/run_check_tests.sh
 
-checks: $(TILE_DEF) $(TOP_DEF)
+checks: $(TILE_DEF) $(TOP_DEF) $(ECO_DEF)
 	$(OWN) tile_floorplan $(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_DEF) --chains 4
 	$(OWN) tile_utilization $(PYTHON) scripts/check_utilization.py --level tile --def $(TILE_DEF)
 	$(OWN) tile_slvt $(PYTHON) scripts/check_slvt.py --def $(TILE_DEF)
-	$(OWN) top_pin_alignment $(PYTHON) scripts/check_pin_alignment.py --def $(TOP_DEF) --lef $(TILE_LEF)
-	$(OWN) top_channels $(PYTHON) scripts/check_channels.py --def $(TOP_DEF) --lef $(TILE_LEF)
-	$(OWN) top_utilization $(PYTHON) scripts/check_utilization.py --level top --def $(TOP_DEF) --lef $(TILE_LEF)
-	$(OWN) top_slvt $(PYTHON) scripts/check_slvt.py --def $(TOP_DEF)
-	$(OWN) top_floorplan $(PYTHON) scripts/check_floorplan.py --level top --def $(TOP_DEF) --lef $(TILE_LEF) --chains 13
+	$(call top_checks,$(TOP_DEF),top)
+	$(call top_checks,$(ECO_DEF),eco_top)
 
 # FLAT TIMING
-# Both levels' final netlists and parasitics in one timer session, for each mode and corner.
-# A session takes about 10 GB, so no more than two run side by side.
+# Both levels' final netlists and parasitics in one timer session, for each mode and corner,
+# for the top in build/flat and for its ECO in build/flat_eco. A session takes about 10 GB,
+# so no more than two run side by side.
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
-flat_inputs := scripts/flat_timing.tcl constraints/fjc_top_func.sdc constraints/fjc_top_shift.sdc \
-  build/fjc_tile/final.v build/fjc_tile/final.spef build/fjc_top/final.v build/fjc_top/final.spef
-
-build/flat/%/pass: $(flat_inputs)
-	@mkdir -p $(@D) && rm -f $@
-	@echo "flat timing, $*"
-	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call uppercase,$(word 2,$(subst _, ,$*))) \
-	  sta -threads 4 -no_init -exit scripts/flat_timing.tcl > $(@D)/flat_timing.log 2>&1 \
-	  || { grep -E '^(FAILED|FLAT TIMING)' $(@D)/flat_timing.log; tail -5 $(@D)/flat_timing.log; exit 1; }
-	@grep -q '^FLAT TIMING .*: PASS$$' $(@D)/flat_timing.log || { tail -5 $(@D)/flat_timing.log; exit 1; }
-	@touch $@
-
+flat_dir_fjc_top := build/flat
+flat_dir_fjc_top_eco := build/flat_eco
 uppercase = $(shell echo $(1) | tr a-z A-Z)
-.NOTINTERMEDIATE: build/flat/%/pass
-flat: $(foreach run,$(FLAT_RUNS),build/flat/$(run)/pass)
+
+# $(1) top level
+define flat_rules
+flat_inputs_$(1) := scripts/flat_timing.tcl constraints/fjc_top_func.sdc constraints/fjc_top_shift.sdc \
+  build/fjc_tile/final.v build/fjc_tile/final.spef build/$(1)/final.v build/$(1)/final.spef
+
+$(flat_dir_$(1))/%/pass: $$(flat_inputs_$(1))
+	@mkdir -p $$(@D) && rm -f $$@
+	@echo "flat timing of $(1), $$*"
+	@MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(call uppercase,$$(word 2,$$(subst _, ,$$*))) \
+	  TOP_DIR=build/$(1) FLAT_DIR=$(flat_dir_$(1)) \
+	  sta -threads 4 -no_init -exit scripts/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
+	  || { grep -E '^(FAILED|FLAT TIMING)' $$(@D)/flat_timing.log; tail -5 $$(@D)/flat_timing.log; exit 1; }
+	@grep -q '^FLAT TIMING .*: PASS$$$$' $$(@D)/flat_timing.log || { tail -5 $$(@D)/flat_timing.log; exit 1; }
+	@touch $$@
+
+.NOTINTERMEDIATE: $(flat_dir_$(1))/%/pass
+endef
+$(foreach level,fjc_top fjc_top_eco,$(eval $(call flat_rules,$(level))))
+
+flat: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top)/$(run)/pass)
+flat-eco: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_eco)/$(run)/pass)
 
 # BOUNDARY TABLE
 # The table of timing across the tile boundaries, class by class, is written from the four flat
-# runs and committed in runs/. The check writes it again under build and compares.
-BOUNDARY_TABLE := runs/boundary_table.rst
-boundary_table = $(PYTHON) scripts/boundary_table.py --flat build/flat --tile-netlist $(TILE_DEF:.def=.v)
+# runs and committed in runs/, for the top and for its ECO. The check writes it again under
+# build and compares.
+boundary_table = $(PYTHON) scripts/boundary_table.py --flat $(1) --tile-netlist $(TILE_DEF:.def=.v)
 
-boundary-table: flat
-	$(boundary_table) --out $(BOUNDARY_TABLE)
+boundary-table: flat flat-eco
+	$(call boundary_table,$(flat_dir_fjc_top)) --out runs/boundary_table.rst
+	$(call boundary_table,$(flat_dir_fjc_top_eco)) --out runs/boundary_table_eco.rst
 
 check-boundary-table: flat
-	$(boundary_table) --out build/flat/boundary_table.rst
-	diff -u $(BOUNDARY_TABLE) build/flat/boundary_table.rst
+	$(call boundary_table,$(flat_dir_fjc_top)) --out $(flat_dir_fjc_top)/boundary_table.rst
+	diff -u runs/boundary_table.rst $(flat_dir_fjc_top)/boundary_table.rst
+
+check-boundary-table-eco: flat-eco
+	$(call boundary_table,$(flat_dir_fjc_top_eco)) --out $(flat_dir_fjc_top_eco)/boundary_table.rst
+	diff -u runs/boundary_table_eco.rst $(flat_dir_fjc_top_eco)/boundary_table.rst
 
 # PIN ORDERS
 # The committed pin order of each level is written from its final layout. The check writes
-# it again under build and compares.
+# it again under build and compares. The ECO keeps the top's pins, so its layout is held to
+# the top's committed order.
 PIN_ORDERS := doc/pins
-pin_order = $(PYTHON) scripts/pin_order.py --def build/$(1)/final.def$(if $(filter fjc_top,$(1)), --lef $(TILE_LEF))
+pin_order = $(PYTHON) scripts/pin_order.py --def build/$(1)/final.def$(if $(filter fjc_top%,$(1)), --lef $(TILE_LEF))
 
 pin-orders: $(TILE_DEF) $(TOP_DEF) $(TILE_LEF)
 	mkdir -p $(PIN_ORDERS)
 	$(call pin_order,fjc_tile) --out $(PIN_ORDERS)/fjc_tile_pins.csv
 	$(call pin_order,fjc_top) --out $(PIN_ORDERS)/fjc_top_pins.csv
 
-check-pin-orders: $(TILE_DEF) $(TOP_DEF) $(TILE_LEF)
+check-pin-orders: $(TILE_DEF) $(TOP_DEF) $(ECO_DEF) $(TILE_LEF)
 	mkdir -p build/pin_orders
 	$(call pin_order,fjc_tile) --out build/pin_orders/fjc_tile_pins.csv --check $(PIN_ORDERS)/fjc_tile_pins.csv
 	$(call pin_order,fjc_top) --out build/pin_orders/fjc_top_pins.csv --check $(PIN_ORDERS)/fjc_top_pins.csv
+	$(call pin_order,fjc_top_eco) --out build/pin_orders/fjc_top_eco_pins.csv --check $(PIN_ORDERS)/fjc_top_pins.csv
 
 # EQUIVALENCE OF THE LAST NETLIST OF EACH LEVEL
-eq: fjc_tile-eq-final fjc_top-eq-final
+eq: fjc_tile-eq-final fjc_top-eq-final fjc_top_eco-eq-final
 
 # CONTINUOUS INTEGRATION
 ci: model check-scripts bench mutants layout early checks check-pin-orders eq
 	@echo "ci: all steps passed"
 
 # WHOLE SIGN-OFF
-# The command judges each level, and the project's own scripts cover the rest: the
-# floorplan checks, flat timing, scan shift and four-state reset simulation on the final
-# netlists, equivalence and the pin orders. Every step runs, and the target fails at the
-# end if any of them failed.
-own: checks flat check-boundary-table fjc_tile-scan-sim fjc_top-scan-sim reset-x-rtl reset-x-final eq check-pin-orders
+# The command judges the tile, the top of release 1.0 and its ECO, and the project's own
+# scripts cover the rest on the top and on the ECO alike: the floorplan checks, flat timing
+# and the boundary table, scan shift and four-state reset simulation on the final netlists,
+# equivalence and the pin orders. Every step runs, and the target fails at the end if any
+# of them failed.
+own: checks flat check-boundary-table flat-eco check-boundary-table-eco fjc_tile-scan-sim fjc_top-scan-sim \
+  fjc_top_eco-scan-sim reset-x-rtl reset-x-final reset-x-rtl-eco reset-x-final-eco eq check-pin-orders
 
 signoff: layout views
 	@status=0; \
 	signoff run signoff/fjc_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fjc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fjc_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own -j 2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: both levels and the own checks ran; see each verdict above"
+	echo "signoff: the tile, the top, its ECO and the own checks ran; see each verdict above"
 
 # RELEASE
 # The whole sign-off with the command's release bars, at which nothing may be open, and then

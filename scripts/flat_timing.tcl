@@ -16,7 +16,8 @@ proc abandon {message} {
 if {$corner ni {SS FF} || $mode ni {func shift}} {
   abandon "CORNER must be SS or FF and MODE func or shift"
 }
-set reports $root/build/flat/${mode}_[string tolower $corner]
+set flat_dir [expr {[info exists ::env(FLAT_DIR)] ? $::env(FLAT_DIR) : "$root/build/flat"}]
+set reports $flat_dir/${mode}_[string tolower $corner]
 file mkdir $reports
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
