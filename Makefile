@@ -200,7 +200,9 @@ release:
 # HAND-OFF
 # Each level's layout, abstract, timing views, netlist, parasitics, stand-alone constraints and
 # pin order go to build/handoff/<level> with a list of their checksums. The pin orders must match
-# the layout that is handed off.
+# the layout that is handed off. Release 1.1 is the tile and the ECO of the top, whose files
+# keep the top's names in build/handoff/fjc_top_eco. Beside them, CHANGES.txt says which files
+# differ from release 1.0's top, and the hand-off fails if its abstract or pin order does.
 #
 # The stand-alone constraints are written for each level, mode and corner from the project's
 # constraints on the final layout, with every port budget resolved to its reference pin, and
@@ -209,18 +211,23 @@ release:
 # worst slack more than 1 ps from the layout's own timing of that corner and mode.
 HANDOFF := build/handoff
 HANDOFF_SDC := build/handoff_sdc
-HANDOFF_SETS := $(foreach level,fjc_tile fjc_top,$(foreach mode,func shift,$(foreach corner,ss ff,$(level)_$(mode)_$(corner))))
+HANDOFF_LEVELS := fjc_tile fjc_top fjc_top_eco
+HANDOFF_CASES := func_ss func_ff shift_ss shift_ff
+HANDOFF_SETS := $(foreach level,$(HANDOFF_LEVELS),$(foreach case,$(HANDOFF_CASES),$(level)_$(case)))
 handoff_inputs = build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef \
   $(foreach corner,ss tt ff,build/$(1)/10_views_$(corner).done)
-handoff_level = $(word 1,$(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
+handoff_level = $(patsubst %_func_ss,%,$(patsubst %_func_ff,%,$(patsubst %_shift_ss,%,$(patsubst %_shift_ff,%,$(1)))))
+handoff_mode = $(word 1,$(subst _, ,$(patsubst $(call handoff_level,$(1))_%,%,$(1))))
+handoff_corner = $(lastword $(subst _, ,$(1)))
 
-$(HANDOFF_SDC)/%.pass: scripts/handoff_sdc.tcl constraints/$$(call handoff_level,$$*)_$$(word 3,$$(subst _, ,$$*)).sdc \
+$(HANDOFF_SDC)/%.pass: scripts/handoff_sdc.tcl \
+  constraints/$$(call base_level,$$(call handoff_level,$$*))_$$(call handoff_mode,$$*).sdc \
   build/$$(call handoff_level,$$*)/final.v build/$$(call handoff_level,$$*)/final.spef build/fjc_tile/10_views_ss.done \
   build/fjc_tile/10_views_ff.done
 	@mkdir -p $(@D) && rm -f $@
 	@echo "hand-off constraints, $*"
 	@for step in write check; do \
-	  LEVEL=$(call handoff_level,$*) MODE=$(word 3,$(subst _, ,$*)) CORNER=$(call uppercase,$(word 4,$(subst _, ,$*))) \
+	  LEVEL=$(call handoff_level,$*) MODE=$(call handoff_mode,$*) CORNER=$(call uppercase,$(call handoff_corner,$*)) \
 	    STEP=$$step OUT=$(@D) sta -threads 2 -no_init -exit scripts/handoff_sdc.tcl > $(@D)/$*_$$step.log 2>&1; \
 	  grep -q "^HANDOFF SDC $* $$step: PASS$$" $(@D)/$*_$$step.log \
 	    || { grep -E '^(FAILED|UNCONSTRAINED|HANDOFF)' $(@D)/$*_$$step.log; tail -3 $(@D)/$*_$$step.log; exit 1; }; \
@@ -233,31 +240,41 @@ handoff-sdc: $(foreach set,$(HANDOFF_SETS),$(HANDOFF_SDC)/$(set).pass)
 
 # The top's timing views against the port budgets, as the integration notes give them
 # (doc/budgets_table.rst, committed; written again under build and compared by the check).
+# The ECO's views are held to the same table.
 BUDGETS_TABLE := doc/budgets_table.rst
-budgets_inputs := scripts/liberty_budgets.py $(foreach corner,ss ff,build/fjc_top/10_views_$(corner).done \
-  $(HANDOFF_SDC)/fjc_top_func_$(corner).pass)
+budgets_inputs = scripts/liberty_budgets.py $(foreach corner,ss ff,build/$(1)/10_views_$(corner).done \
+  $(HANDOFF_SDC)/$(1)_func_$(corner).pass)
+liberty_budgets = $(PYTHON) scripts/liberty_budgets.py --views build/$(1)/views --level $(1)
 
-budgets-table: $(budgets_inputs)
-	$(PYTHON) scripts/liberty_budgets.py --out $(BUDGETS_TABLE)
+budgets-table: $(call budgets_inputs,fjc_top)
+	$(call liberty_budgets,fjc_top) --out $(BUDGETS_TABLE)
 
-check-budgets-table: $(budgets_inputs)
-	$(PYTHON) scripts/liberty_budgets.py --out $(HANDOFF_SDC)/budgets_table.rst
+check-budgets-table: $(call budgets_inputs,fjc_top) $(call budgets_inputs,fjc_top_eco)
+	$(call liberty_budgets,fjc_top) --out $(HANDOFF_SDC)/budgets_table.rst
 	diff -u $(BUDGETS_TABLE) $(HANDOFF_SDC)/budgets_table.rst
+	$(call liberty_budgets,fjc_top_eco) --out $(HANDOFF_SDC)/budgets_table_eco.rst
+	diff -u $(BUDGETS_TABLE) $(HANDOFF_SDC)/budgets_table_eco.rst
 
+# $(1) level, $(2) the design's name
 define collect_handoff
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
-cp build/$(1)/views/$(1).lef $(foreach corner,ss tt ff,build/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-cp $(foreach set,$(filter $(1)_%,$(HANDOFF_SETS)),$(HANDOFF_SDC)/$(set).sdc) $(HANDOFF)/$(1)/
-cp $(PIN_ORDERS)/$(1)_pins.csv $(HANDOFF)/$(1)/
-cd $(HANDOFF)/$(1) && sha256sum * > MANIFEST.sha256
+cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(2).gds
+cp build/$(1)/final.v $(HANDOFF)/$(1)/$(2).v
+cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(2).spef
+cp build/$(1)/views/$(2).lef $(foreach corner,ss tt ff,build/$(1)/views/$(2)_$(corner).lib) $(HANDOFF)/$(1)/
+$(foreach case,$(HANDOFF_CASES),cp $(HANDOFF_SDC)/$(1)_$(case).sdc $(HANDOFF)/$(1)/$(2)_$(case).sdc;)
+cp $(PIN_ORDERS)/$(2)_pins.csv $(HANDOFF)/$(1)/
 endef
 
-handoff: check-pin-orders handoff-sdc check-budgets-table $(call handoff_inputs,fjc_tile) $(call handoff_inputs,fjc_top)
-	$(call collect_handoff,fjc_tile)
-	$(call collect_handoff,fjc_top)
+handoff: check-pin-orders handoff-sdc check-budgets-table $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level)))
+	$(call collect_handoff,fjc_tile,fjc_tile)
+	$(call collect_handoff,fjc_top,fjc_top)
+	$(call collect_handoff,fjc_top_eco,fjc_top)
+	cd $(HANDOFF) && for file in $$(ls fjc_top); do \
+	  if cmp -s fjc_top/$$file fjc_top_eco/$$file; then echo "unchanged $$file"; else echo "changed $$file"; fi; \
+	done > fjc_top_eco/CHANGES.txt
+	cd $(HANDOFF) && cmp fjc_top/fjc_top.lef fjc_top_eco/fjc_top.lef && cmp fjc_top/fjc_top_pins.csv fjc_top_eco/fjc_top_pins.csv
+	for level in $(HANDOFF_LEVELS); do (cd $(HANDOFF)/$$level && sha256sum * > MANIFEST.sha256) || exit 1; done
 
 # README PICTURE
 # The README's picture of the routed top is this target's output, committed.

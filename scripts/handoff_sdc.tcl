@@ -25,9 +25,11 @@ proc abandon {message} {
   puts "HANDOFF SDC CANNOT RUN: $message"
   exit 2
 }
-if {$level ni {fjc_tile fjc_top} || $mode ni {func shift} || $corner ni {SS FF} || $step ni {write check}} {
+if {$level ni {fjc_tile fjc_top fjc_top_eco} || $mode ni {func shift} || $corner ni {SS FF} || $step ni {write check}} {
   abandon "LEVEL, MODE, CORNER or STEP out of range"
 }
+# The ECO of the top is the top's design in a build folder of its own.
+set design [regsub {_eco$} $level {}]
 set tag ${level}_${mode}_[string tolower $corner]
 set sdc_out $out/$tag.sdc
 set reference_file $out/$tag.reference.txt
@@ -45,13 +47,13 @@ foreach vt {LVT RVT SLVT} {
     lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
   }
 }
-if {$level eq "fjc_top"} {
+if {$design eq "fjc_top"} {
   lappend libraries $root/build/fjc_tile/views/fjc_tile_[string tolower $corner].lib
   lappend libraries $lib_dir/fakeregfile_128x64.lib
 }
 set netlist $build/final.v
 set parasitics $build/final.spef
-set constraints [expr {$step eq "write" ? "$root/constraints/${level}_$mode.sdc" : $sdc_out}]
+set constraints [expr {$step eq "write" ? "$root/constraints/${design}_$mode.sdc" : $sdc_out}]
 foreach file [list {*}$libraries $netlist $parasitics $constraints] {
   if {![file readable $file]} {
     abandon "$file is missing"
@@ -65,7 +67,7 @@ foreach library $libraries {
   read_liberty $library
 }
 read_verilog $netlist
-link_design $level
+link_design $design
 read_spef $parasitics
 set ::clock_tree_built 1
 with_output_to_variable sdc_messages { set ::sdc_status [catch {read_sdc $::constraints} ::sdc_error] }
@@ -109,7 +111,7 @@ if {$step eq "write"} {
       lappend failures "the written SDC holds $what"
     }
   }
-  set header "# Written by scripts/handoff_sdc.tcl (make handoff) from constraints/${level}_$mode.sdc on the\n"
+  set header "# Written by scripts/handoff_sdc.tcl (make handoff) from constraints/${design}_$mode.sdc on the\n"
   append header "# final layout at the $corner corner: each port budget counts from the reference pin that the\n"
   append header "# constraints' mean clock arrival gives at this corner. Generated; do not edit.\n"
   set file [open $sdc_out w]

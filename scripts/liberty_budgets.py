@@ -192,6 +192,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--views", default="build/fjc_top/views")
     parser.add_argument("--references", default="build/handoff_sdc")
+    parser.add_argument("--level", default="fjc_top", help="the build folder's level, fjc_top or its ECO")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     rows = []
@@ -208,7 +209,7 @@ def main():
                     entry = dict(group["attrs"])
                     templates[group["args"][0]] = entry
             by_name = pins(library)
-            means = read_means(os.path.join(args.references, f"fjc_top_func_{corner}.reference.txt"))
+            means = read_means(os.path.join(args.references, f"{args.level}_func_{corner}.reference.txt"))
             for title, direction, patterns, clock, outside_max, outside_min in INTERFACES:
                 names = [n for n in by_name if any(re.fullmatch(p, n) for p in patterns)]
                 if not names:
