@@ -90,8 +90,10 @@ def main():
         return 0
 
     # COMPARISON WITH THE COMMITTED FILE
-    committed = lefdef.read_text(args.check).splitlines()
-    generated = text.splitlines()
+    # The comment lines name the layout that a file came from, so only the pins are compared,
+    # which lets the ECO's layout be held to the top's committed order.
+    committed = [line for line in lefdef.read_text(args.check).splitlines() if not line.startswith('#')]
+    generated = [line for line in text.splitlines() if not line.startswith('#')]
     diff = list(difflib.unified_diff(committed, generated, args.check, 'layout', n=0, lineterm=''))
     changed = sum(1 for line in diff if line[:1] in '+-' and not line.startswith(('+++', '---')))
     print(f'FIGURE differing_lines {changed}')
