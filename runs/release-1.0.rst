@@ -1,7 +1,7 @@
-release-1.0: clean-clone release sign-off of v1.0
-=================================================
+release-1.0: clean-clone release sign-off of commit 0b01354
+==========================================================
 
-A clean clone of the release commit (tag ``v1.0``, commit 0b01354), with an
+A clean clone of the release commit (0b01354; the repository carries no tags), with an
 empty build folder, ran ``make release SIGNOFF_CORES=8`` in one piece on 15
 cores, in 36 minutes: both levels rebuilt from the RTL to GDS and their views,
 the sign-off command with its release bars (``signoff run --release``) on the

@@ -69,6 +69,6 @@ the top's synchronizer) catches it; with it the check catches 30 of 30 mutants a
 The whole sign-off of both levels ran again on the same layouts with the eleven runs, and passed
 (tile-r05 and top-r05, figures unchanged).
 
-Release 1.0 (commit 0b01354, tag ``v1.0``): a clean clone ran ``make release`` in one piece,
+Release 1.0 (commit 0b01354): a clean clone ran ``make release`` in one piece,
 SIGNOFF PASS at both levels with the release bars, every own script and the hand-off passed, and
 every sign-off figure equalled those of tile-r05 and top-r06 (record release-1.0).
