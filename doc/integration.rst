@@ -117,6 +117,12 @@ Loading the table and starting the sequence
 #. A delay word applies DLY_LEAD cycles after it is sampled with
    ``dly_valid``.
 
+From release 1.1, SAT_SEEN also reports entries that saturate with no delay
+word yet, since ``W`` is 0 until the first word. Software that strobes before
+the timing-recovery loop sends its first word can read SAT_SEEN after the
+strobe to learn whether an entry of the running pass lies outside -256 to
+255 on its own. Release 1.0 left the flag at 0 until the first word.
+
 The sequence is indexed by time. After a gap in ``adc_valid``, or any other
 loss of alignment, the system strobes again. A table entry may be rewritten
 while the sequence runs. A read of the row being written then sees the old or
@@ -278,11 +284,19 @@ Hand-off
 ========
 
 ``make handoff`` builds whatever is missing or out of date from the checkout
-and collects the files below into ``build/handoff/fjc_top`` and
-``build/handoff/fjc_tile``. Each folder also holds ``MANIFEST.sha256``, the
-checksums of every file in it. The chip places ``fjc_top``, whose GDS already
-contains the tiles. The tile's own files come with it for hierarchical timing
-and for checks inside the top.
+and collects the files below into ``build/handoff/fjc_top``,
+``build/handoff/fjc_top_eco`` and ``build/handoff/fjc_tile``. Each folder
+also holds ``MANIFEST.sha256``, the checksums of every file in it. The chip
+places ``fjc_top``, whose GDS already contains the tiles. The tile's own files
+come with it for hierarchical timing and for checks inside the top.
+
+Release 1.1 is the tile and the ECO of the top in ``fjc_top_eco``, whose
+files keep the names of the top's. ``fjc_top`` holds release 1.0's top, for
+comparison. ``fjc_top_eco/CHANGES.txt`` says which files differ from release
+1.0's. The abstract and the pin order must not differ, and ``make handoff``
+fails if they do. The layout, netlist, parasitics and timing models change
+with the ECO's wiring, and the constraint files are written again on its
+layout. The tile's files are those of release 1.0.
 
 .. list-table::
    :header-rows: 1

@@ -990,3 +990,64 @@ routed top of run top-r05 are built from it. Testbench runs may still be
 added, since they change no RTL. An RTL change after the freeze
 needs a reason from a sign-off report, a review finding or a failing test,
 and its commit and run record name that reason.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 changes one rule: STATUS.SAT_SEEN is set by every saturation of
+``W + J[n]``, with ``W`` = 0 before the first delay word after the core
+reset (Plumbago-FJC interface, section Registers). Bring-up loads the table,
+sets JITTER_EN and strobes before the timing-recovery loop sends its first
+word, and in release 1.0 a table whose entries saturate on their own went
+unflagged until that word. Ports, latency, the other registers, the crossing
+scheme and the tile are unchanged.
+
+Release 1.0 is handed off, so we make the change as it would be made after
+tape-out. The release 1.0 RTL, testbench and flow stay as they are, so that
+``make`` still rebuilds release 1.0. The RTL and testbench changes are
+patches in ``eco/``, applied to a copy under ``build/eco``, and the change
+to the layout is a script on the routed top of release 1.0
+(``flow/top/eco.tcl``).
+
+What changes in the netlist
+---------------------------
+
+In release 1.0 the formation unit gathers the flag in two register stages,
+and the second stage is qualified by ``group_word_seen``, a copy of the
+top's ``word_seen`` register. The patch removes both registers and the
+qualifier. In the routed top, synthesis mapped the flag's next state to an
+inverter after a three-input OR of the synchronous reset, the inverted OR of
+the eight group flags, and ``group_word_seen``'s QN. Tying that OR input to 0
+gives the new function with no new cell, and the kit's tie cells that hold
+the table macros' unused pins stand about 3 um away. The change is therefore
+metal-only:
+
+- The qualifier's one functional load goes to the net of the nearest placed
+  TIELO cell.
+- The cells that the change leaves without function are found by a walk
+  back from the qualifier: ``group_word_seen``, ``word_seen``, and the NOR2,
+  OR2 and hold buffer of their next-state logic. Each keeps its master and
+  place, its functional inputs go to a tie net, and its output is left
+  unloaded.
+- The two registers keep their clock, scan enable and scan input. Each QN
+  still drives the next flop's scan input, so every chain keeps its length
+  and order, and in capture they load a constant.
+- Only the nets that lost or gained a pin are routed again. The clock tree,
+  the fill and every other wire stay as they are.
+
+The plan, set before the first run and held as goals of the ECO's sign-off:
+no cell added, removed, resized or moved, and at most 15 nets routed again
+(the 7 nets that lose a pin, and at most 8 tie nets). An all-layer ECO would
+be needed only where no existing cell or tie can give the function, and it
+would move no start cell.
+
+Sign-off of the ECO
+-------------------
+
+The ECO has its own sign-off configuration with the top's locked limits. Its
+frozen table starts from the routed top of release 1.0 and keeps the ports,
+pins and pin order, the outline, the clock tree, the placement and the base
+layers. Its netlist is proved equal to the patched RTL after a fresh
+synthesis, and the patched testbench runs on the patched RTL and on the ECO's
+netlists. The tile is unchanged, so its own sign-off serves the ECO top's
+levels check. The project's own scripts run on the ECO top as on the top.
