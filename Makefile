@@ -131,13 +131,12 @@ flat-eco: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_eco)/$(run)/pass)
 
 # BOUNDARY TABLE
 # The table of timing across the tile boundaries, class by class, is written from the four flat
-# runs and committed in runs/, for the top and for its ECO. The check writes it again under
-# build and compares.
+# runs and committed in runs/. The check writes it again under build and compares. The ECO
+# changes nothing across a tile edge, so its table is held to the top's.
 boundary_table = $(PYTHON) scripts/boundary_table.py --flat $(1) --tile-netlist $(TILE_DEF:.def=.v)
 
-boundary-table: flat flat-eco
+boundary-table: flat
 	$(call boundary_table,$(flat_dir_fjc_top)) --out runs/boundary_table.rst
-	$(call boundary_table,$(flat_dir_fjc_top_eco)) --out runs/boundary_table_eco.rst
 
 check-boundary-table: flat
 	$(call boundary_table,$(flat_dir_fjc_top)) --out $(flat_dir_fjc_top)/boundary_table.rst
@@ -145,7 +144,7 @@ check-boundary-table: flat
 
 check-boundary-table-eco: flat-eco
 	$(call boundary_table,$(flat_dir_fjc_top_eco)) --out $(flat_dir_fjc_top_eco)/boundary_table.rst
-	diff -u runs/boundary_table_eco.rst $(flat_dir_fjc_top_eco)/boundary_table.rst
+	diff -u runs/boundary_table.rst $(flat_dir_fjc_top_eco)/boundary_table.rst
 
 # PIN ORDERS
 # The committed pin order of each level is written from its final layout. The check writes
