@@ -24,8 +24,10 @@ help:
 	@echo "make pin-orders | check-pin-orders | boundary-table | budgets-table | handoff-sdc | handoff"
 
 # REFERENCE MODEL
-model:
+# The model of release 1.0 and that of release 1.1 (build/eco/model) are tested alike.
+model: eco-sources
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
+	$(PYTHON) -m unittest discover -s build/eco/model -p 'test_*.py'
 	rm -rf build/model/cases
 	$(PYTHON) model/gen_cases.py --out build/model/cases
 	for name in $(CASES); do diff -r -q build/model/cases/$$name tests/cases/$$name || exit 1; done
@@ -42,14 +44,15 @@ mutants:
 	signoff run signoff/fjc_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_tile.mutants
 
 # RELEASE 1.1 SOURCES
-# Release 1.1 is an ECO on release 1.0, whose RTL and testbench stay as they are. The ECO's
-# RTL and testbench are a copy of both under build/eco with the patches in eco/ applied in
+# Release 1.1 is an ECO on release 1.0, whose RTL, testbench and reference model stay as they
+# are. The ECO's are a copy of all three under build/eco with the patches in eco/ applied in
 # the order of their names.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
-build/eco/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv)
+build/eco/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv model/*.py)
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@cp -r rtl tb $(@D)/
+	@cp -r rtl tb model $(@D)/
+	@rm -rf $(@D)/model/__pycache__
 	@for patch in $(ECO_PATCHES); do \
 	  patch --quiet --forward --no-backup-if-mismatch -d $(@D) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done

@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/fjc_model.py",
+  "model": "build/eco/model/fjc_model.py",
   "macros": [
     "fakeregfile_128x64",
     "fjc_tile"
