@@ -60,6 +60,16 @@ build/eco/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv mod
 
 eco-sources: build/eco/applied
 
+# The ECO is made on release 1.0 as it was handed off. Its start is the layout that make
+# rebuilds, so the rebuilt layout, netlist and abstract of both levels are held to the
+# release 1.0 hand-off checksums (Plumbago-FJC release 1.0, section Hand-off checksums),
+# copied into eco/release-1.0.sha256. A change of tool or flow that alters release 1.0
+# stops the ECO here.
+build/fjc_top/release-1.0.pass: eco/release-1.0.sha256 build/fjc_top/final.gds build/fjc_top/final.v \
+  build/fjc_tile/final.gds build/fjc_tile/final.v build/fjc_top/10_views_ss.done build/fjc_tile/10_views_ss.done
+	@sha256sum --check --strict --quiet $< || { echo "the rebuilt release 1.0 differs from the one handed off"; exit 1; }
+	@touch $@
+
 # LAYOUT
 # Both levels go to their final database, GDS and picture, and the ECO of the top to its own.
 layout: fjc_tile-final fjc_tile-views fjc_top-final fjc_top_eco-final
