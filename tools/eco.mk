@@ -18,9 +18,10 @@ build/fjc_top_eco/1_synth.v: build/fjc_top_eco/1_synth.key
 	  > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
 
 # ECO STAGE
-# The stage's key holds the start database's hash, so a rebuilt release 1.0 top redoes it.
-# The chains are those of the start, since the ECO keeps every register in its place.
-build/fjc_top_eco/9_final.key: build/fjc_top/9_final.done FORCE
+# The stage's key holds the start database's hash, so a rebuilt release 1.0 top redoes it,
+# and the start must match the release 1.0 hand-off (see the Makefile). The chains are those
+# of the start, since the ECO keeps every register in its place.
+build/fjc_top_eco/9_final.key: build/fjc_top/release-1.0.pass FORCE
 	$(call refresh_key,$@,build/fjc_top/final.odb flow/top/setup.tcl flow/top/eco.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
 
 build/fjc_top_eco/9_final.done: export ECO_START := build/fjc_top/final.odb
