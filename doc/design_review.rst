@@ -11,8 +11,9 @@ in detail.
 
 Each finding names the test or run that covers it. Testbench runs are given by
 their plusarg (``+test=NAME``). Sign-off runs every testbench run on the RTL
-and on the synthesized and final netlists of each level, and all eleven passed
-in runs tile-r05 and top-r06. The status gives the run in which a check last
+and on the synthesized and final netlists of each level. All eleven runs of
+release 1.0 passed in runs tile-r05 and top-r06, and the twelve of release 1.1
+passed on the ECO of the top in run eco-r01. The status gives the run in which a check last
 passed, or says what has not run. A covering check that does not exist yet is
 marked planned.
 
@@ -141,13 +142,14 @@ First round
        delay word make SAT_SEEN unknown.
      - minor
      - Taps from a slot without a valid block take zero at D. The delay word
-       register resets to zero, and saturation is flagged only once a word has
-       been received since reset.
+       register resets to zero. Release 1.0 also flagged saturation only once
+       a word had been received since reset; from release 1.1 the reset value
+       counts as ``W`` = 0 (section Release 1.1).
      - Four-state reset simulation with X on the bus in idle cycles,
-       ``gaps``, ``saturation``
-     - passed: testbench runs (tile-r05, top-r06), and the four-state
-       reset check on the RTL and on the final netlists of top-r06 (no
-       control output unknown after reset)
+       ``gaps``, ``saturation``, ``sat_before_word`` (release 1.1)
+     - passed: testbench runs (tile-r05, top-r06, eco-r01), and the
+       four-state reset check on the RTL and on the final netlists of top-r06
+       and eco-r01 (no control output unknown after reset)
    * - DR-11
      - S = 2: a row holds 32 entries, and 128 rows hold 4,096 samples against
        the 6,144 required.

@@ -475,8 +475,8 @@ running, alone or together. The same length holds from any state at power-up.
      - ``apb_pready`` is 0 from the fall to the second ``pclk`` edge after the
        rise. The core and its ports keep running.
    * - Core state
-     - JITTER_EN and ROWS_M1 in the core are 0, the row is 0, and ``W`` is 0
-       with no word seen. STROBE_SEEN and SAT_SEEN are cleared.
+     - JITTER_EN and ROWS_M1 in the core are 0, the row is 0, and ``W`` is
+       0. STROBE_SEEN and SAT_SEEN are cleared.
      - The core keeps its configuration until the APB side resends the reset
        values, and takes them at the start of the next pass. STROBE_SEEN and
        SAT_SEEN are cleared.

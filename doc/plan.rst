@@ -1036,8 +1036,9 @@ metal-only:
   the fill and every other wire stay as they are.
 
 The plan, set before the first run and held as goals of the ECO's sign-off:
-no cell added, removed, resized or moved, and at most 15 nets routed again
-(the 7 nets that lose a pin, and at most 8 tie nets). An all-layer ECO would
+no cell added, removed, resized or moved, and at most 13 nets routed again
+(the 7 nets that lose a pin, and at most 6 tie nets, one for each cell that
+is tied). A first count said 15; the review found 6 tied cells, not 8. An all-layer ECO would
 be needed only where no existing cell or tie can give the function, and it
 would move no start cell.
 

@@ -14,9 +14,10 @@ start = "build/fjc_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 
 # ECO PLAN
-# One functional pin and the eight inputs of the five cells that it leaves without function
-# go to tie cells that are already placed. The nets that lose those pins and the tie nets
-# that gain them are routed again, fifteen at most.
+# One functional pin and the seven functional inputs of the five cells that it leaves without
+# function go to tie cells that are already placed. The seven nets that lose those pins and
+# the tie nets that gain them, one for each of the six cells at the most, are routed again:
+# thirteen at most.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -35,4 +36,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 15
+max = 13

@@ -97,6 +97,13 @@ proc tie_pin {iterm level} {
 # that the register holds once a word has been seen. The register drives QN, so that value
 # is a 0 at the load.
 set qualifier [unique_inst {u_formation.group_word_seen*}]
+
+# The tie level rests on the register holding the RTL's value with a synchronous reset to 0.
+# Synthesis keeps every register's polarity, and the mapped name gives the reset, so any
+# other mapping stops here. The equivalence check of the result proves the level.
+if {![string match {*$_SDFF_PP0_} [$qualifier getName]]} {
+  error "[$qualifier getName] is not mapped as a register reset to 0, so the tie level is unknown"
+}
 set qualifier_pin [output_pin $qualifier]
 set qualifier_loads {}
 foreach iterm [[$qualifier_pin getNet] getITerms] {
