@@ -310,3 +310,104 @@ and the hand-off views as chip integration reads them.
        hand-off read-back load one corner a session.
      - Hand-off read-back
      - open: the report's FF figures read a few ps off
+
+Release 1.1
+===========
+
+The ECO's plan (Plumbago-FJC plan, section Release 1.1 ECO) was reviewed
+against the statement of work, the plan and the interface, with the release
+1.0 netlist and the ECO's first result (run eco-r01) at hand. The review
+worked the flag's path, the chains and the abandoned cells through cycle by
+cycle and found EC-4 to EC-7. EC-1 to EC-3 are the ECO's own hazards, and
+EC-8 came from the testbench's author.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - EC-1
+     - With the qualifier gone, entries that saturate in every slot set the
+       core's sticky flag in every cycle. A write of 1 to SAT_SEEN in such a
+       pass must read 0 until the clear has crossed back and then 1 again,
+       and a reset of either domain must still clear the flag.
+     - minor
+     - None needed in the design: the flag's crossing (a set-only level into
+       ``pclk``, a four-phase clear, an event in the clear's cycle wins) is
+       unchanged. The testbench's flag model starts a new run of events once
+       the core has taken a clear.
+     - ``sat_before_word``, ``saturation``, ``core_reset``, ``apb_reset``;
+       crossings check of the ECO
+     - passed (eco-r01)
+   * - EC-2
+     - The two registers that lose their function stand at positions 143
+       and 144 of chain 8. Removed, or with QN cut, they would shorten or
+       break the chain.
+     - serious
+     - Both keep their clock, scan enable, scan input and QN to the next
+       flop's scan input. Only D is tied, so in capture they load 0.
+     - Scan shift simulation of the ECO's final netlist (13 chains, flush,
+       load, capture, unload); frozen clock tree
+     - passed (eco-r01)
+   * - EC-3
+     - Five cells lose their function. Left on their old nets they would
+       load the reset and ``dly_valid`` buffers and toggle. Left open, their
+       inputs would float.
+     - minor
+     - Every functional input goes to the nearest TIELO net, which also ties
+       a masked write-data pin of table macro 3. Outputs are left unloaded.
+     - Structure and electrical checks, equiv and rtl against the patched RTL
+       (with the two registers extra), four-state reset check of the ECO's
+       final netlist
+     - passed (eco-r01)
+   * - EC-4
+     - The reference model kept the release 1.0 rule: a table of -512, the
+       jitter on and no delay word leaves its flag at 0, while the patched
+       RTL sets it.
+     - minor
+     - The model's change is a patch in ``eco/`` as well, and the ECO's design
+       description names the patched model. Its unit test fails on the
+       release 1.0 model.
+     - ``make model`` (both models)
+     - passed
+   * - EC-5
+     - The ECO starts from the release 1.0 top that make rebuilds. After a
+       tool or flow change the rebuilt top could differ from the one handed
+       off, and the frozen checks would compare against a layout that was
+       never released.
+     - minor
+     - The rebuilt layout, netlist and abstract of both levels are held to
+       the release 1.0 hand-off checksums before the ECO stage runs.
+     - ``build/fjc_top/release-1.0.pass``, made before every ECO stage
+     - passed
+   * - EC-6
+     - The script took the tie level from the qualifier's output pin alone. A
+       register mapped with the complement and a reset to 1 would give the
+       wrong level, and the flag could never be set.
+     - minor
+     - The script stops unless the qualifier is mapped as a register reset
+       to 0. Equivalence proves the level: release 1.0's netlist against the
+       patched RTL is not equivalent.
+     - Equivalence of the ECO's netlist (own and sign-off)
+     - passed (eco-r01)
+   * - EC-7
+     - The plan counted eight tied cells where there are six, and its goal of
+       15 rerouted nets left room for seven nets that the change never needs.
+     - minor
+     - Goal of 13 (7 nets that lose a pin and 6 tie nets at the most).
+     - Goals check of the ECO's sign-off
+     - passed: 8 nets (eco-r01)
+   * - EC-8
+     - A core reset of one edge under ``test_mode`` with the table on can
+       leave a row of the last pass in the jitter register, and with ``W`` =
+       0 it can now set SAT_SEEN. The release 1.0 qualifier hid this.
+     - minor
+     - None: the interface asks for resets of at least 40 ns, and this reset
+       is shorter.
+     - Not covered: ``reset_pulse`` keeps the table off and reads no flags
+     - open
