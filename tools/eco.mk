@@ -7,15 +7,7 @@ ECO_TOP := fjc_top_eco
 eco_top_rtl = $(filter-out %/models/%,$(call design_files,$(ECO_TOP)))
 
 # SYNTHESIS OF THE PATCHED RTL
-build/fjc_top_eco/1_synth.key: build/eco/applied $(top_tile_done) FORCE
-	$(call refresh_key,$@,tools/synth_top.tcl $(call layout_sdc,fjc_top) $(top_tile_views) $(eco_top_rtl))
-
-build/fjc_top_eco/1_synth.v: build/fjc_top_eco/1_synth.key
-	@mkdir -p $(@D)/logs
-	@echo "synthesis of the patched RTL of fjc_top"
-	@rm -rf $(@D)/1_synth_stages
-	@$(SYNTH) tools/synth_top.tcl $(@D) $(call layout_sdc,fjc_top) $(TILE_VIEWS)/fjc_tile_ss.lib $(eco_top_rtl) \
-	  > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
+$(eval $(call top_synthesis,$(ECO_TOP),$(eco_top_rtl),build/eco/applied))
 
 # ECO STAGE
 # The stage's key holds the start database's hash, so a rebuilt release 1.0 top redoes it,

@@ -14,15 +14,19 @@ top_tile_done = $(foreach corner,ss tt ff,build/fjc_tile/10_views_$(corner).done
 $(top_tile_views): $(top_tile_done) ;
 
 # TOP SYNTHESIS
-build/fjc_top/1_synth.key: $(top_tile_done) FORCE
-	$(call refresh_key,$@,tools/synth_top.tcl $(call layout_sdc,fjc_top) $(top_tile_views) $(top_rtl))
+# $(1) level, $(2) its RTL files, $(3) what the files are made from. The ECO's rules use it too.
+define top_synthesis
+build/$(1)/1_synth.key: $(3) $$(top_tile_done) FORCE
+	$$(call refresh_key,$$@,tools/synth_top.tcl $$(call layout_sdc,fjc_top) $$(top_tile_views) $(2))
 
-build/fjc_top/1_synth.v: build/fjc_top/1_synth.key
-	@mkdir -p $(@D)/logs
-	@echo "synthesis of fjc_top"
-	@rm -rf $(@D)/1_synth_stages
-	@$(SYNTH) tools/synth_top.tcl $(@D) $(call layout_sdc,fjc_top) $(TILE_VIEWS)/fjc_tile_ss.lib $(top_rtl) \
-	  > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
+build/$(1)/1_synth.v: build/$(1)/1_synth.key
+	@mkdir -p $$(@D)/logs
+	@echo "synthesis of $(1)"
+	@rm -rf $$(@D)/1_synth_stages
+	@$$(SYNTH) tools/synth_top.tcl $$(@D) $$(call layout_sdc,fjc_top) $$(TILE_VIEWS)/fjc_tile_ss.lib $(2) \
+	  > $$(@D)/logs/1_synth.log 2>&1 || { tail -20 $$(@D)/logs/1_synth.log; exit 1; }
+endef
+$(eval $(call top_synthesis,fjc_top,$(top_rtl),))
 
 # TOP LAYOUT KEYS
 # These stand in for the generic keys of flow.mk, with the tile's views added.
