@@ -24,6 +24,7 @@ top-r05c    2026-12-24  fjc_top   detailed route   9.2       0.0       8.6      
 top-r05     2026-12-24  fjc_top   sign-off         18.8      0.0       6.4       0           0      1840.4 um2
 top-r06a    2026-12-24  fjc_top   flat timing      9.7       0.0       6.5       0           0      --
 top-r06     2026-12-24  fjc_top   sign-off         16.1      0.0       6.5       0           0      1844.7 um2
+eco-r01     2026-12-24  fjc_top   sign-off (ECO)   16.1      0.0       6.5       0           0      1844.7 um2
 ==========  ==========  ========  ===============  ========  ========  ========  ==========  =====  ==========
 
 - tile-p01: placed with ideal clocks. The scan chains were not stitched yet.
@@ -57,6 +58,9 @@ top-r06     2026-12-24  fjc_top   sign-off         16.1      0.0       6.5      
 - top-r06: as top-r06a, with hold repair keeping 12 ps of setup. The wrap registers of tile 0
   go from 10.0 to 21.8 ps of hold in flat timing; signed off under the locked die-area goals
   (records top-r06 and boundary-r01).
+- eco-r01: release 1.1 as a metal-only ECO on the routed top of top-r06: one OR input and
+  the inputs of five abandoned cells tied to a placed tie cell, 8 nets routed again, no cell
+  added, removed, resized or moved (record eco-r01).
 
 A clean clone of commit 33dea0f then ran ``make signoff`` in one piece: both levels rebuilt from
 RTL to GDS, SIGNOFF PASS at both, and every own script passed (flat timing in four runs, scan

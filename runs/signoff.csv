@@ -33,3 +33,20 @@ fjc_top,setup_slack_ns,0.016117
 fjc_top,synth_cells,7881
 fjc_top,timed_endpoints,28066
 fjc_top,wire_length_um,97207.8
+fjc_top_eco,bench_cycles,6632
+fjc_top_eco,bench_samples_per_cycle,48
+fjc_top_eco,bench_workload_end_ns,4485
+fjc_top_eco,bench_workload_start_ns,3241.5
+fjc_top_eco,cell_area_um2,1844.71
+fjc_top_eco,core_area_um2,71865
+fjc_top_eco,die_area_um2,72160.7
+fjc_top_eco,excepted_endpoints,514
+fjc_top_eco,exceptions,19
+fjc_top_eco,hold_slack_ns,0.006497
+fjc_top_eco,max_delays_ns,10.6779
+fjc_top_eco,period_ns,0.6779
+fjc_top_eco,power_mw,331.602
+fjc_top_eco,setup_slack_ns,0.016118
+fjc_top_eco,synth_cells,7494
+fjc_top_eco,timed_endpoints,28062
+fjc_top_eco,wire_length_um,97209.3
