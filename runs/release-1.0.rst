@@ -1,5 +1,5 @@
 release-1.0: clean-clone release sign-off of commit 0b01354
-==========================================================
+===========================================================
 
 A clean clone of the release commit (0b01354; the repository carries no tags), with an
 empty build folder, ran ``make release SIGNOFF_CORES=8`` in one piece on 15
