@@ -22,6 +22,7 @@ include tools/eco.mk
 help:
 	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | release | views"
 	@echo "make pin-orders | check-pin-orders | boundary-table | budgets-table | handoff-sdc | handoff"
+	@echo "make eco-sources | fjc_top_eco-final | flat-eco | check-boundary-table-eco"
 
 # REFERENCE MODEL
 # The model of release 1.0 and that of release 1.1 (build/eco/model) are tested alike.
