@@ -194,7 +194,7 @@ ci: model check-scripts bench mutants layout early checks check-pin-orders eq
 own: checks flat check-boundary-table flat-eco check-boundary-table-eco fjc_tile-scan-sim fjc_top-scan-sim \
   fjc_top_eco-scan-sim reset-x-rtl reset-x-final reset-x-rtl-eco reset-x-final-eco eq check-pin-orders
 
-signoff: layout views
+signoff: layout views eco-sources fjc_top_eco-synth
 	@status=0; \
 	signoff run signoff/fjc_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fjc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
