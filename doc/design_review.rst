@@ -319,7 +319,7 @@ against the statement of work, the plan and the interface, with the release
 1.0 netlist and the ECO's first result (run eco-r01) at hand. The review
 worked the flag's path, the chains and the abandoned cells through cycle by
 cycle and found EC-4 to EC-7. EC-1 to EC-3 are the ECO's own hazards, and
-EC-8 came from the testbench's author.
+EC-8 and EC-9 came from the testbench's author.
 
 .. list-table::
    :header-rows: 1
@@ -411,3 +411,15 @@ EC-8 came from the testbench's author.
        is shorter.
      - Not covered: ``reset_pulse`` keeps the table off and reads no flags
      - open
+   * - EC-9
+     - ``sat_before_word`` strobes with ROWS_M1 = 0, so every slot starts a
+       pass, the table reaches the slots before the strobe, and the flag is
+       already set when the strobe comes. The strobe's bound holds but does
+       not decide the flag.
+     - minor
+     - None in the design. The interface gives no least crossing time, so no
+       test within its bounds can make the strobe decide the flag; the run's
+       first check (flag 0 while the table is off) bounds it from the other
+       side.
+     - ``sat_before_word``
+     - open: the test's weakness stands

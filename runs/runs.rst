@@ -76,3 +76,9 @@ The whole sign-off of both levels ran again on the same layouts with the eleven 
 Release 1.0 (commit 0b01354): a clean clone ran ``make release`` in one piece,
 SIGNOFF PASS at both levels with the release bars, every own script and the hand-off passed, and
 every sign-off figure equalled those of tile-r05 and top-r06 (record release-1.0).
+
+Release 1.1 (commit 35f7454): a clean clone ran ``make release`` in one piece, SIGNOFF PASS for the
+tile, the top and the ECO top with the release bars, every own script on both tops and the
+hand-off passed, and every sign-off figure equalled those of tile-r05, top-r06 and eco-r01 (record
+release-1.1). The first attempt, on commit ab3d6bf, stopped at the ECO top's sign-off, whose
+patched sources make signoff did not yet build.

@@ -21,8 +21,12 @@ the first delay word (Plumbago-FJC interface, section Registers). It is made as 
 tape-out: a metal-only ECO on the routed top of release 1.0 (run eco-r01, `flow/top/eco.tcl`),
 with the RTL, testbench and model changes as patches in `eco/` that make applies to a copy under
 `build/eco`. No cell is added, removed, resized or moved, and 8 nets are routed again. The tile is
-that of release 1.0. Its release note is `doc/release-1.1.rst`. Release 1.1 is the commit that
-carries this README and note; the records that follow it name that commit.
+that of release 1.0. Release 1.1 is commit 35f7454, and its release note is `doc/release-1.1.rst`.
+A clean clone of 35f7454 ran `make release` in one piece (58 minutes on 15 cores): SIGNOFF PASS
+for the tile, the top and the ECO top with the sign-off command's release bars, every own script
+on the top and the ECO top, and `make handoff` with its read-back; every sign-off figure equalled
+the working checkout's (run record `runs/release-1.1.rst`). The commits after 35f7454 add only
+these records.
 
 Release 1.0 is commit 0b01354 (`doc/release-1.0.rst`). The repository carries no tags, so each
 release is named by its commit, and `make` still rebuilds release 1.0 from its own RTL, testbench
@@ -31,8 +35,9 @@ and flow, which the ECO leaves as they are.
 ## Targets and results
 
 Figures are from the whole sign-off runs of the tile (tile-r05, layout commit e6b601c) and of the
-ECO top (eco-r01, on the top of top-r06, layout commit 90b4f05), and from the project's own scripts
-on the same layouts. Release 1.0's top gave the same figures (top-r06) but where the last rows say.
+ECO top (eco-r01, ECO script of commit 753b133 on the top of top-r06, layout commit 90b4f05),
+confirmed by the clean-clone release run of 35f7454, and from the project's own scripts on the same
+layouts. Release 1.0's top gave the same figures (top-r06) except in the last three rows.
 Timing through the table macros rests on their typical-only view with a 10% derate, so those
 paths, the macro power and the top's drop are estimates.
 
@@ -100,6 +105,9 @@ Open and known weak points:
   a few ps off one corner alone (review finding CL-5); sign-off, flat timing and the hand-off
   read-back load one corner a session.
 - The ECO is not given an early sign-off: it places nothing, and starts from a routed layout.
+- The testbench run `sat_before_word` strobes with ROWS_M1 = 0, where every slot starts a pass, so
+  the flag is set before the strobe and the strobe's bound holds without deciding it (review
+  finding EC-9).
 
 ## Hand-off
 
