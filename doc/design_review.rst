@@ -319,7 +319,7 @@ against the statement of work, the plan and the interface, with the release
 1.0 netlist and the ECO's first result (run eco-r01) at hand. The review
 worked the flag's path, the chains and the abandoned cells through cycle by
 cycle and found EC-4 to EC-7. EC-1 to EC-3 are the ECO's own hazards, and
-EC-8 and EC-9 came from the testbench's author.
+EC-8 and EC-9 came up while the new testbench run was written.
 
 .. list-table::
    :header-rows: 1

@@ -1038,9 +1038,9 @@ metal-only:
 The plan, set before the first run and held as goals of the ECO's sign-off:
 no cell added, removed, resized or moved, and at most 13 nets routed again
 (the 7 nets that lose a pin, and at most 6 tie nets, one for each cell that
-is tied). A first count said 15; the review found 6 tied cells, not 8. An all-layer ECO would
-be needed only where no existing cell or tie can give the function, and it
-would move no start cell.
+is tied). The first count said 15, from eight tied cells where there are six
+(review table, EC-7). An all-layer ECO would be needed only where no existing
+cell or tie can give the function, and it would move no start cell.
 
 Sign-off of the ECO
 -------------------
