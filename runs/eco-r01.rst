@@ -118,6 +118,9 @@ and branches (96), and the mutant check caught 30 of 30 and 20 of 20 in
 control logic. The tile's whole run (tile-r05) serves the levels check. The
 run took 17 minutes with eight jobs.
 
+Two more draws of the deck's windows on the ECO's layout (``--seed`` 11 and
+22, ``--only drc``) passed as well, as the release 1.0 top's three did.
+
 Checks
 ------
 

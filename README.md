@@ -98,8 +98,8 @@ Open and known weak points:
   tile's own sign-off.
 - The sign-off deck runs on 154 of the top's 770 windows, as it draws them. Three more draws
   (`--seed` 11, 22 and 33, `--only drc`, on top-r05) passed as well; the windows that no draw
-  reached are not checked. The ECO's wiring lies within a few windows at the west end, and the
-  draw of its own run is the only one on its layout.
+  reached are not checked. On the ECO's layout two more draws (`--seed` 11 and 22, `--only drc`)
+  passed besides its own run's.
 - Every figure through the table macros is an estimate, since the macros have a typical-only view.
 - The layout's own final timing report loads both corners in one session, and its FF figures read
   a few ps off one corner alone (review finding CL-5); sign-off, flat timing and the hand-off
