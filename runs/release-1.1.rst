@@ -69,8 +69,8 @@ Continuous integration
 
 ``.ci/run`` passed from clean clones of commit 007428a (14 minutes) and of
 the records commit cbcb197 (14 minutes, with an empty HOME and only PATH and
-the kit's variables set) (``make ci``: both reference models, 34 check-script
+the kit's variables set). Each ran ``make ci``: both reference models, 34 check-script
 tests, the benches with coverage through the sign-off command for the tile,
 the top and the ECO top, mutants for the tile and the top, both levels to GDS
 and the ECO stage, early sign-off, the floorplan checks of the top and the
-ECO top, the pin orders and equivalence of the three final netlists).
+ECO top, the pin orders and equivalence of the three final netlists.
