@@ -31,3 +31,25 @@ build/fjc_top_eco/eq_final/pass: build/fjc_top_eco/1_synth.v build/eco/applied
 # SIMULATION
 # The patched RTL exists once the patches are applied.
 $(call design_files,$(ECO_TOP)): build/eco/applied ;
+
+# SATURATION FLAG TIMING
+# The worst setup at SS and hold at FF into the saturation flag register, in release 1.0's top
+# and in the ECO, one corner a session (scripts/sat_flag_timing.tcl). The ECO's run record
+# quotes these figures.
+SAT_FLAG_TIMING := build/sat_flag_timing
+
+# $(1) level
+define sat_flag_rules
+$(foreach corner,ss ff,$(SAT_FLAG_TIMING)/$(1)_$(corner).txt): $(SAT_FLAG_TIMING)/$(1)_%.txt: scripts/sat_flag_timing.tcl \
+  constraints/fjc_top_func.sdc build/$(1)/final.odb build/$(1)/final.spef $(top_tile_views)
+	@mkdir -p $$(@D) && rm -f $$@
+	@echo "saturation flag timing of $(1), $$*"
+	@RESULTS_DIR=build/$(1) CORNER=$$(call uppercase,$$*) OUT=$$(@D) \
+	  $$(LAYOUT) scripts/sat_flag_timing.tcl > $$(@D)/$(1)_$$*.log 2>&1 \
+	  || { grep -E '^(FAILED|SAT FLAG)' $$(@D)/$(1)_$$*.log; tail -5 $$(@D)/$(1)_$$*.log; exit 1; }
+	@grep '^FIGURE' $$@
+endef
+$(foreach level,fjc_top $(ECO_TOP),$(eval $(call sat_flag_rules,$(level))))
+
+sat-flag-timing: $(foreach level,fjc_top $(ECO_TOP),$(SAT_FLAG_TIMING)/$(level)_ss.txt $(SAT_FLAG_TIMING)/$(level)_ff.txt)
+.PHONY: sat-flag-timing
