@@ -77,8 +77,8 @@ verdict                                       PASS (top)    PASS
 setup WNS, SS (sign-off)                      16.1 ps       16.1 ps
 hold WNS, FF (sign-off)                       6.5 ps        6.5 ps
 flat setup, func SS / flat hold, func FF      8.7 / 6.5 ps  8.7 / 6.5 ps
-saturation flag D, setup at SS (own)          257.6 ps      259.5 ps
-saturation flag D, hold at FF (own)           40.0 ps       64.1 ps
+saturation flag D, setup at SS (own)          257.8 ps      259.7 ps
+saturation flag D, hold at FF (own)           40.0 ps       64.2 ps
 timed endpoints (sign-off)                    28,066        28,062
 power at the workload, TT (estimate)          331.6 mW      331.6 mW
 static drop, worst rail (estimate)            1.30 %        1.30 %
@@ -86,11 +86,27 @@ static drop, worst rail (estimate)            1.30 %        1.30 %
 
 The worst setup path is still a ``dly_word`` input into the ``delay_words``
 registers, and the worst hold path a scan link between two table registers;
-the ECO touches neither. The saturation flag's own paths were read in an
-OpenSTA session of each layout's netlist and SPEF with the functional
-constraints, one corner a session (scripts not kept). Its setup path runs from
-the core reset synchronizer through the reset buffers and the OR gate. Its
-hold path began at ``group_word_seen`` and now begins at a group flag.
+the ECO touches neither.
+
+The saturation flag's own figures come from ``scripts/sat_flag_timing.tcl``
+(``make sat-flag-timing``). It times the D input of
+``u_formation.saturation`` in each layout's final database with its SPEF and
+the functional constraints, one corner a session, and writes to
+``build/sat_flag_timing``:
+
+.. code-block:: text
+
+   FIGURE fjc_top_ss u_formation.saturation$_SDFF_PP0_/D setup_slack 257.8 ps
+   FIGURE fjc_top_ff u_formation.saturation$_SDFF_PP0_/D hold_slack 40.0 ps
+   FIGURE fjc_top_eco_ss u_formation.saturation$_SDFF_PP0_/D setup_slack 259.7 ps
+   FIGURE fjc_top_eco_ff u_formation.saturation$_SDFF_PP0_/D hold_slack 64.2 ps
+
+The setup path runs from the core reset synchronizer
+(``u_core_reset.second_stage``) through the reset buffers and the OR gate. The
+hold path began at ``group_word_seen`` and now begins at a group flag
+(``group_saturated[2]``). These figures are up to 0.2 ps above the ones this
+record first gave (257.6, 259.5, 40.0 and 64.1 ps).
+
 Sign-off times 4 endpoints fewer, after the D inputs of the two abandoned
 registers were tied. Flat timing of the ECO gave the same boundary table as
 release 1.0, class by class.

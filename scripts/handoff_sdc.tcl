@@ -3,7 +3,7 @@
 #   STEP=write  reads the level's final netlist, parasitics and the Liberty of the corner with
 #               the project's constraints, whose port budgets count from the clock's mean
 #               arrival through a helper, and writes them out as plain SDC (write_sdc), with
-#               every budget resolved to its reference pin. It also writes the worst slacks
+#               every budget resolved to a reference register. It also writes the worst slacks
 #               of this session, which is the layout's own final timing of that corner and
 #               mode, to reference.txt.
 #   STEP=check  reads the hand-off set alone (netlist, parasitics, Liberty of the corner and
@@ -86,6 +86,46 @@ foreach line [split $sdc_messages "\n"] {
   }
 }
 
+# REFERENCE REGISTERS
+# The helper names the register nearest the clock's mean arrival, so a move of the mean far
+# below a picosecond can name another one. The written set keeps the helper's candidates and their
+# arrivals, rounds these and the mean to 0.1 ps, and names the register nearest the mean,
+# the lowest name among equals. The choice is made before the don't-cares of shift, as the
+# helper's was, so that both see the same registers.
+proc tenths {seconds} {
+  expr {round([sta::time_sta_ui $seconds] * 10)}
+}
+
+set references {}
+if {$step eq "write"} {
+  foreach command {::clock_arrival::measure ::clock_arrival::at_vertex} {
+    if {[info commands $command] eq ""} {
+      abandon "the constraints' helper has no $command"
+    }
+  }
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} continue
+    set ranked {}
+    dict for {pin latency} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name]} continue
+      set off 0
+      dict for {scene time} [dict get $rising $name] {
+        set off [expr {max($off, abs([tenths $time] - [tenths [dict get $means $scene]]))}]
+      }
+      lappend ranked [list $off [get_full_name [$pin instance]] [get_full_name $pin]]
+    }
+    if {![llength $ranked]} {
+      lappend failures "no register of $clock to count its budgets from"
+      continue
+    }
+    lassign [lindex [lsort -integer -index 0 [lsort -ascii -index 1 $ranked]] 0] off register pin
+    dict set references $name $pin
+    puts [format "FIGURE %s reference_%s %s, %.1f ps from the mean" $tag $name $register [expr {$off / 10.0}]]
+  }
+}
+
 # In shift, the timer passes no rising edge through a clock gate whose test enable is held at
 # 1, so SE is made a don't-care there, as in flat timing. The gate is open either way. This
 # command stays out of the written SDC, and an integrator's shift-mode session needs it too.
@@ -103,6 +143,23 @@ if {$step eq "write"} {
   set file [open $sdc_out]
   set text [read $file]
   close $file
+
+  # Every budget counts from the register chosen for its clock.
+  set lines {}
+  foreach line [split $text "\n"] {
+    if {[regexp -- {-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      if {[dict exists $references $clock]} {
+        set line [string map [list "-reference_pin \[get_pins {$pin}\]" "-reference_pin \[get_pins {[dict get $references $clock]}\]"] $line]
+      } else {
+        lappend failures "a budget of $clock counts from $pin, and no register was chosen for $clock"
+      }
+    } elseif {[string match *-reference_pin* $line]} {
+      lappend failures "a reference pin without a clock: $line"
+    }
+    lappend lines $line
+  }
+  set text [join $lines "\n"]
+
   # The written file must stand alone: no helper and no Tcl variable. Names in braces may
   # hold a dollar sign, so the braces are taken out before the search for variables.
   regsub -all {\{[^{}]*\}} $text {} bare
