@@ -427,29 +427,42 @@ Crossing times
 Configuration and status cross between ``pclk`` and ``clk``, so some results
 show after a delay. The bounds below hold with both domains out of reset and
 count ``pclk`` cycles from the edge that ends the access phase of the write,
-or from the core edge that causes the change.
+or from the core edge that causes the change. A clear of a flag is under way
+from the end of its write's access phase until it has crossed back and forth.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 26 26 48
 
    * - Event
+     - When
      - What a read of STATUS shows
    * - Write to CTRL or SEQ_LEN
+     - Any time
      - BUSY = 1 from the next transfer until the core holds the value, at most
        16 cycles if no other configuration write follows
    * - A core edge that sets STROBE_SEEN or SAT_SEEN
+     - No clear of the bit is under way
      - The bit reads 1 in every read whose setup phase ends 4 or more cycles
        later, until it is cleared
+   * - A core edge that sets STROBE_SEEN or SAT_SEEN
+     - A clear of the bit is under way, and the core has not yet taken it
+     - The clear removes the event, and the bit never reads 1 for it
+   * - A core edge that sets STROBE_SEEN or SAT_SEEN
+     - A clear of the bit is under way, and the core takes it in this cycle or
+       has taken it
+     - The flag stays set. The bit reads 0 until the clear has finished, and
+       then 1 in every read whose setup phase ends 4 or more cycles after the
+       edge, until it is cleared again
    * - Write of 1 to STROBE_SEEN or SAT_SEEN
-     - The bit reads 0 from the next transfer until the clear has crossed back
-       and forth, at most 8 cycles, and then shows the core's flag again
-
-The core takes a clear within one ``pclk`` cycle of the write. An event before
-the write's access phase ends is cleared. An event in the same core cycle as
-the clear, or after it, leaves the flag set, and it shows once the clear has
-finished. A second write of 1 to the same flag while its clear is under way
-is ignored.
+     - No clear of the bit is under way
+     - The core takes the clear within 1 cycle, which removes the events
+       before it. The bit reads 0 from the next transfer until the clear has
+       crossed back and forth, at most 8 cycles, and then shows the core's
+       flag again
+   * - Write of 1 to STROBE_SEEN or SAT_SEEN
+     - A clear of the bit is under way
+     - Ignored
 
 Resets
 ======
