@@ -203,6 +203,16 @@ signoff: layout views eco-sources fjc_top_eco-synth
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
 	echo "signoff: the tile, the top, its ECO and the own checks ran; see each verdict above"
 
+# POWER BREAKDOWN
+# The tile's power at the workload by class, from the layout, typical parasitics and activity
+# of its last whole sign-off run, with the bound of each recovery measure.
+build/power/%/breakdown.txt: scripts/power_breakdown.tcl build/signoff/%/report.json
+	@mkdir -p $(@D)
+	@RUN=build/signoff/$* OUT=$(@D) openroad -exit -no_init -threads 4 scripts/power_breakdown.tcl \
+	  > $(@D)/breakdown.log 2>&1 || { tail -5 $(@D)/breakdown.log; exit 1; }
+
+power-breakdown: build/power/fjc_tile/breakdown.txt
+
 # RELEASE
 # The whole sign-off with the command's release bars, at which nothing may be open, and then
 # the hand-off views with their read-back.

@@ -1052,3 +1052,218 @@ layers. Its netlist is proved equal to the patched RTL after a fresh
 synthesis, and the patched testbench runs on the patched RTL and on the ECO's
 netlists. The tile is unchanged, so its own sign-off serves the ECO top's
 levels check. The project's own scripts run on the ECO top as on the top.
+
+Release 1.2 power recovery
+==========================
+
+Release 1.2 asks for at least 10% less power in each tile at the testbench's
+sustained workload, at the same clock, function, outline and pins: at most
+15.13 mW against release 1.0's 16.81 mW (sign-off power check, TT, the
+workload window of the locked testbench, run tile-r05). Only physical
+measures are open to us. The RTL and testbench stay as locked, and the
+tile's netlist must stay equivalent to release 1.0's.
+
+Where the power goes
+--------------------
+
+The breakdown below is written by ``scripts/power_breakdown.tcl`` (``make
+power-breakdown``) from the layout, typical parasitics and activity of the
+release 1.0 tile's last whole sign-off run. Its total equals the sign-off
+figure. Classes go by the tree's names and masters and by the names that
+the repair gives its buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 14 14 14 24
+
+   * - Class
+     - Cells
+     - Internal
+     - Switching
+     - Total
+     - Cells behind it
+   * - Clock network
+     - 106
+     - 0.929 mW
+     - 1.585 mW
+     - 2.514 mW
+     - 81 BUFx12f, 12 BUFx24, 3 BUFx16f (LVT), 10 ICGx2
+   * - Registers
+     - 2,992
+     - 7.420 mW
+     - 1.319 mW
+     - 8.745 mW
+     - 2,914 SDFHx1, 70 SDFHx2, 4 SDFHx3, 4 lockup latches
+   * - Combinational logic
+     - 9,543
+     - 1.907 mW
+     - 2.590 mW
+     - 4.501 mW
+     - 2,282 FAx1, 3,169 INVx1, 1,080 OR2x2, most at the smallest drive
+   * - Port buffers
+     - 844
+     - 0.193 mW
+     - 0.424 mW
+     - 0.618 mW
+     - 825 BUFx2, 19 BUFx4
+   * - Hold buffers
+     - 719
+     - 0.202 mW
+     - 0.055 mW
+     - 0.258 mW
+     - 458 BUFx2, 261 BUFx4 (RVT)
+   * - Repair buffers
+     - 386
+     - 0.025 mW
+     - 0.144 mW
+     - 0.176 mW
+     - BUFx2 to BUFx12f, INVx1 to INVx8
+
+Leakage is 0.017 mW of the 16.811 mW, since TT leaks about a seventh of SS.
+Two shares are fixed by the register count and the scan flop:
+
+- The registers' clock pins draw 6.912 mW of the 7.420 mW internal power
+  (the same script, with the data and scan inputs held still). Every
+  register is an SDFHx1 or larger, and SDFHx1 is the kit's smallest scan
+  flop.
+- Of the clock network's switching power, 1.190 mW charges the registers'
+  and gates' clock pins and 0.394 mW the tree's wires.
+
+That is 8.1 mW, 48% of the tile, that no sizing, threshold or placement
+measure reaches. Clock gating would not change it much either: in the
+workload window only 132 registers toggle in fewer than one cycle in ten.
+
+Bounds of the measures
+----------------------
+
+The same script gives each measure's bound, with every candidate changed
+whatever its slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 14
+
+   * - Measure, taken to its limit
+     - Cells
+     - Saving
+   * - Every cell outside the clock tree to RVT
+     - 4,105
+     - 0.352 mW
+   * - (of which every register to RVT)
+     - 859
+     - 0.161 mW
+   * - Every cell outside the clock tree to its smallest drive
+     - 874
+     - 0.050 mW
+   * - Every hold buffer removed
+     - 719
+     - 0.258 mW
+   * - Every clock buffer to RVT
+     - 96
+     - 0.080 mW
+
+Together the bounds come to 0.74 mW, which would leave the tile at 16.07 mW,
+0.94 mW above the target, and they ignore timing. Physical measures can't
+reach 15.13 mW at this clock and workload. The goal stays at 15.13 mW, and
+we recover what the margins allow.
+
+Measures
+--------
+
+Ranked as the breakdown ranks them, and within the margins that release 1.1
+signed off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 12 28
+
+   * - Measure
+     - How
+     - Expected
+     - Risk
+   * - Threshold swaps (run lp-r01)
+     - LVT and SLVT cells become RVT on the routed tile, from the most setup
+       slack down. The flavours share footprint and pins, so no cell moves
+       and no wire changes.
+     - 0.1 mW
+     - None to slack: each swap is undone if any path through the cell
+       falls below 20 ps of setup or 12 ps of hold, or either corner's worst
+       slack falls below the start's.
+   * - Hold buffers removed (run lp-r02, after the swaps)
+     - A hold buffer goes where the hold slack through it stays above 12 ps
+       at every corner without it. Its nets are joined and routed again,
+       and fill closes the gap.
+     - 0.15 mW
+     - Hold at the fast corner, and the router on the rerouted nets. About
+       420 of the 719 buffers have 20 ps or more of hold slack.
+   * - Rebuild from the clock tree with RVT first (run lp-r03)
+     - The placed tile of release 1.0 is taken through the tree, repair and
+       routing again, with every cell outside the tree made RVT before the
+       repair, which brings LVT back only where setup needs it.
+     - Up to 0.2 mW more than the swaps
+     - The rebuilt tree's insertion delay moves the tile's boundary timing,
+       which the frozen top reads. Flat timing and the top's sign-off
+       decide.
+
+Downsizing is left out (0.05 mW at most), and so are the port buffers,
+which sign-off requires on every port and whose paths set the tile's views.
+With all three measures we expect 16.4 to 16.5 mW, so the power goal will
+stand open.
+
+What each run keeps:
+
+- The clock tree, and every cell on a path from or to a port, keep their
+  masters, so that the tile's insertion delay and timing views, and with
+  them the top's timing, stay as in release 1.0. Registers that share a leaf
+  of the tree with a port register keep theirs too, because an RVT flop's
+  clock pin is lighter and would move its leaf's arrival.
+- The abstract: outline, ports, pins, pin order and LEF equal release 1.0's,
+  so release 1.1's top layout takes the new tile as it stands.
+- No margin is given away: the tile's worst setup at SS and worst hold at
+  FF in both modes, and the flat timing's worst setup, worst hold and
+  tightest boundary class, are each not below release 1.1's (tile +16.4 and
+  +8.4 ps, flat +8.7 and +6.5 ps, +21.8 ps hold on tile 0's wrap
+  registers). Insertion delay, SLVT share, utilization, the scan chains and
+  the tile's share of the drop keep their limits.
+
+Sign-off of release 1.2
+-----------------------
+
+The recovered tile has its own sign-off configuration with the tile's locked
+limits. Its frozen table starts from the routed tile of release 1.0 and
+keeps ports, pins, pin order, outline, the clock tree and the logic (only
+sizes, buffers and thresholds may differ). Placement is kept as well, with
+the removed hold buffers excepted. Its goals, set before the first run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Bound
+     - From
+   * - power_mw
+     - at most 15.13
+     - 10% below release 1.0
+   * - cells_resized
+     - at most 4,105
+     - the threshold candidates
+   * - cells_removed
+     - at most 719
+     - the hold buffers
+   * - cells_moved
+     - 0
+     - nothing moves
+   * - cells_added
+     - at most 2,157
+     - fill in the gaps, three cells a removed buffer
+
+The rebuild of run lp-r03 places nothing anew but rebuilds the tree, so its
+frozen table would drop the clock tree with that reason.
+
+The top of release 1.2 is release 1.1's routed top with the new tile in it.
+Its configuration keeps every part of that layout (cells added, removed,
+resized and moved, and nets rerouted, all 0), reads the new tile's run in
+its levels check, and bounds the block's power at 304.7 mW: the top's own
+62.6 mW in release 1.1 (331.6 mW less sixteen tiles at 16.81 mW) plus
+sixteen tiles at 15.13 mW.
