@@ -4,10 +4,11 @@ PYTHON ?= python3
 
 # LEVELS
 # A level's RTL comes from its design description, its layout scripts from flow/<short name>,
-# and the layout is timed with its functional constraints. An ECO level (<level>_eco) shares
-# the scripts and constraints of its level.
+# and the layout is timed with its functional constraints. An ECO level (<level>_eco), a
+# release 1.2 level (<level>_lp) and a rebuild (<level>_rvt) share the scripts and constraints
+# of their level.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-base_level = $(patsubst %_eco,%,$(1))
+base_level = $(patsubst %_rvt,%,$(patsubst %_lp,%,$(patsubst %_eco,%,$(1))))
 layout_dir = flow/$(patsubst fjc_%,%,$(call base_level,$(1)))
 layout_sdc = constraints/$(call base_level,$(1))_func.sdc
 
