@@ -5,28 +5,44 @@
 # as it stands, with the recovered tile's layout and views in it.
 LP_TILE := fjc_tile_lp
 LP_TOP := fjc_top_lp
-POWER_MEASURES := threshold hold
+POWER_MEASURES := size threshold hold
 POWER_SETUP_FLOOR := 20
 POWER_HOLD_FLOOR := 12
 
 # RECOVERY STAGE
-# The measures and floors go into the key with the inputs.
-build/$(LP_TILE)/9_final.key: build/fjc_top/release-1.0.pass FORCE
+# The changes and their routing come first (9_power), the routed result is extracted, and a
+# second session holds it to the start's margins on those parasitics (9_final). The measures
+# and floors go into the first key with the inputs.
+build/$(LP_TILE)/9_power.key: build/fjc_top/release-1.0.pass FORCE
 	@mkdir -p $(@D)
 	@{ gatesyn --version; laypnr --version; sha256sum build/fjc_tile/final.odb build/fjc_tile/final.spef \
-	  flow/tile/setup.tcl flow/tile/power.tcl $(call layout_sdc,fjc_tile); \
+	  flow/tile/setup.tcl flow/tile/power.tcl flow/tile/power_kept.tcl $(call layout_sdc,fjc_tile); \
 	  echo "measures $(POWER_MEASURES), floors $(POWER_SETUP_FLOOR) $(POWER_HOLD_FLOOR)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/$(LP_TILE)/9_final.done: export POWER_START := build/fjc_tile/final.odb
-build/$(LP_TILE)/9_final.done: export POWER_START_SPEF := build/fjc_tile/final.spef
-build/$(LP_TILE)/9_final.done: export POWER_MEASURES := $(POWER_MEASURES)
-build/$(LP_TILE)/9_final.done: export POWER_SETUP_FLOOR := $(POWER_SETUP_FLOOR)
-build/$(LP_TILE)/9_final.done: export POWER_HOLD_FLOOR := $(POWER_HOLD_FLOOR)
-build/$(LP_TILE)/9_final.done: build/$(LP_TILE)/9_final.key
+build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_START := build/fjc_tile/final.odb
+build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_START_SPEF := build/fjc_tile/final.spef
+build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_MEASURES := $(POWER_MEASURES)
+build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_SETUP_FLOOR := $(POWER_SETUP_FLOOR)
+build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_HOLD_FLOOR := $(POWER_HOLD_FLOOR)
+build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: build/$(LP_TILE)/9_power.key
 	$(call run_layout,$(LP_TILE),power,9_power)
+
+build/$(LP_TILE)/9_power.spef: build/$(LP_TILE)/9_power.def
+	@RESULTS_DIR=$(@D) EXTRACT_NAME=9_power openroad -exit -no_init -threads 4 flow/tile/extract.tcl \
+	  > $(@D)/logs/9_power_spef.log 2>&1 || { tail -20 $(@D)/logs/9_power_spef.log; exit 1; }
+
+build/$(LP_TILE)/9_final.key: build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.spef FORCE
+	$(call refresh_key,$@,$< build/$(LP_TILE)/9_power.spef build/$(LP_TILE)/9_power_start.tcl flow/tile/setup.tcl \
+	  flow/tile/power_fix.tcl flow/tile/power_kept.tcl $(call layout_sdc,fjc_tile))
+
+build/$(LP_TILE)/9_final.done: build/$(LP_TILE)/9_final.key
+	$(call run_layout,$(LP_TILE),power_fix,9_final)
 	@cp build/fjc_tile/scan_chains.tsv $(@D)/scan_chains.tsv
 	@touch $@
+
+.NOTINTERMEDIATE: build/$(LP_TILE)/9_power.key build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def \
+  build/$(LP_TILE)/9_power.spef
 
 # REBUILD WITH RVT FIRST
 # The third attempt of the release 1.2 plan: release 1.0's placed tile with every cell outside
