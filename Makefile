@@ -12,6 +12,7 @@ include tools/top.mk
 include tools/eq.mk
 include tools/sim.mk
 include tools/eco.mk
+include tools/lp.mk
 
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
@@ -39,6 +40,8 @@ bench: eco-sources
 	signoff run signoff/fjc_top.toml --only lock,design,bench,coverage --out build/signoff/fjc_top.bench
 	signoff run signoff/fjc_tile.toml --only lock,design,bench,coverage --out build/signoff/fjc_tile.bench
 	signoff run signoff/fjc_top_eco.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_eco.bench
+	signoff run signoff/fjc_tile_lp.toml --only lock,design,bench,coverage --out build/signoff/fjc_tile_lp.bench
+	signoff run signoff/fjc_top_lp.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_lp.bench
 
 mutants:
 	signoff run signoff/fjc_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_top.mutants
@@ -73,14 +76,14 @@ build/fjc_top/release-1.0.pass: eco/release-1.0.sha256 build/fjc_top/final.gds b
 
 # LAYOUT
 # Both levels go to their final database, GDS and picture, and the ECO of the top to its own.
-layout: fjc_tile-final fjc_tile-views fjc_top-final fjc_top_eco-final
+layout: fjc_tile-final fjc_tile-views fjc_top-final fjc_top_eco-final fjc_tile_lp-final fjc_tile_lp-views fjc_top_lp-final
 place: fjc_tile-place fjc_top-place
 
 early: build/fjc_tile/5_place.def build/fjc_top/5_place.def
 	signoff run signoff/fjc_tile.toml --early build/fjc_tile/5_place.def --out build/signoff/fjc_tile.early
 	signoff run signoff/fjc_top.toml --early build/fjc_top/5_place.def --out build/signoff/fjc_top.early
 
-views: fjc_tile-views fjc_top-views fjc_top_eco-views
+views: fjc_tile-views fjc_top-views fjc_top_eco-views fjc_tile_lp-views fjc_top_lp-views
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure: pin alignment, channels,
@@ -90,6 +93,8 @@ views: fjc_tile-views fjc_top-views fjc_top_eco-views
 TILE_DEF := build/fjc_tile/final.def
 TOP_DEF := build/fjc_top/final.def
 ECO_DEF := build/fjc_top_eco/final.def
+LP_TILE_DEF := build/fjc_tile_lp/final.def
+LP_TOP_DEF := build/fjc_top_lp/final.def
 TILE_LEF := build/fjc_tile/views/fjc_tile.lef
 OWN := scripts/own_check.sh
 
@@ -105,12 +110,22 @@ endef
 check-scripts:
 	scripts/run_check_tests.sh
 
+# $(1) DEF of the tile, $(2) prefix of the keys
+define tile_checks
+$(OWN) $(2)_floorplan $(PYTHON) scripts/check_floorplan.py --level tile --def $(1) --chains 4
+$(OWN) $(2)_utilization $(PYTHON) scripts/check_utilization.py --level tile --def $(1)
+$(OWN) $(2)_slvt $(PYTHON) scripts/check_slvt.py --def $(1)
+endef
+
 checks: $(TILE_DEF) $(TOP_DEF) $(ECO_DEF)
-	$(OWN) tile_floorplan $(PYTHON) scripts/check_floorplan.py --level tile --def $(TILE_DEF) --chains 4
-	$(OWN) tile_utilization $(PYTHON) scripts/check_utilization.py --level tile --def $(TILE_DEF)
-	$(OWN) tile_slvt $(PYTHON) scripts/check_slvt.py --def $(TILE_DEF)
+	$(call tile_checks,$(TILE_DEF),tile)
 	$(call top_checks,$(TOP_DEF),top)
 	$(call top_checks,$(ECO_DEF),eco_top)
+
+# Release 1.2's tile, and its top with that tile's abstract.
+checks-lp: $(LP_TILE_DEF) $(LP_TOP_DEF)
+	$(call tile_checks,$(LP_TILE_DEF),lp_tile)
+	$(call top_checks,$(LP_TOP_DEF),lp_top)
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics in one timer session, for each mode and corner,
@@ -119,18 +134,22 @@ checks: $(TILE_DEF) $(TOP_DEF) $(ECO_DEF)
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
 flat_dir_fjc_top := build/flat
 flat_dir_fjc_top_eco := build/flat_eco
+flat_dir_fjc_top_lp := build/flat_lp
+flat_tile_fjc_top := fjc_tile
+flat_tile_fjc_top_eco := fjc_tile
+flat_tile_fjc_top_lp := fjc_tile_lp
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
 # $(1) top level
 define flat_rules
 flat_inputs_$(1) := scripts/flat_timing.tcl constraints/fjc_top_func.sdc constraints/fjc_top_shift.sdc \
-  build/fjc_tile/final.v build/fjc_tile/final.spef build/$(1)/final.v build/$(1)/final.spef
+  build/$(flat_tile_$(1))/final.v build/$(flat_tile_$(1))/final.spef build/$(1)/final.v build/$(1)/final.spef
 
 $(flat_dir_$(1))/%/pass: $$(flat_inputs_$(1))
 	@mkdir -p $$(@D) && rm -f $$@
 	@echo "flat timing of $(1), $$*"
 	@MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(call uppercase,$$(word 2,$$(subst _, ,$$*))) \
-	  TOP_DIR=build/$(1) FLAT_DIR=$(flat_dir_$(1)) \
+	  TOP_DIR=build/$(1) TILE_DIR=build/$(flat_tile_$(1)) FLAT_DIR=$(flat_dir_$(1)) \
 	  sta -threads 4 -no_init -exit scripts/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
 	  || { grep -E '^(FAILED|FLAT TIMING)' $$(@D)/flat_timing.log; tail -5 $$(@D)/flat_timing.log; exit 1; }
 	@grep -q '^FLAT TIMING .*: PASS$$$$' $$(@D)/flat_timing.log || { tail -5 $$(@D)/flat_timing.log; exit 1; }
@@ -138,16 +157,17 @@ $(flat_dir_$(1))/%/pass: $$(flat_inputs_$(1))
 
 .NOTINTERMEDIATE: $(flat_dir_$(1))/%/pass
 endef
-$(foreach level,fjc_top fjc_top_eco,$(eval $(call flat_rules,$(level))))
+$(foreach level,fjc_top fjc_top_eco fjc_top_lp,$(eval $(call flat_rules,$(level))))
 
 flat: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top)/$(run)/pass)
 flat-eco: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_eco)/$(run)/pass)
+flat-lp: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_lp)/$(run)/pass)
 
 # BOUNDARY TABLE
 # The table of timing across the tile boundaries, class by class, is written from the four flat
 # runs and committed in runs/. The check writes it again under build and compares. The ECO
 # changes nothing across a tile edge, so its table is held to the top's.
-boundary_table = $(PYTHON) scripts/boundary_table.py --flat $(1) --tile-netlist $(TILE_DEF:.def=.v)
+boundary_table = $(PYTHON) scripts/boundary_table.py --flat $(1) --tile-netlist $(or $(2),$(TILE_DEF:.def=.v))
 
 boundary-table: flat
 	$(call boundary_table,$(flat_dir_fjc_top)) --out runs/boundary_table.rst
@@ -159,6 +179,11 @@ check-boundary-table: flat
 check-boundary-table-eco: flat-eco
 	$(call boundary_table,$(flat_dir_fjc_top_eco)) --out $(flat_dir_fjc_top_eco)/boundary_table.rst
 	diff -u runs/boundary_table.rst $(flat_dir_fjc_top_eco)/boundary_table.rst
+
+# Release 1.2 keeps every cell on the tile's port paths, so its table is held to the top's too.
+check-boundary-table-lp: flat-lp
+	$(call boundary_table,$(flat_dir_fjc_top_lp),$(LP_TILE_DEF:.def=.v)) --out $(flat_dir_fjc_top_lp)/boundary_table.rst
+	diff -u runs/boundary_table.rst $(flat_dir_fjc_top_lp)/boundary_table.rst
 
 # PIN ORDERS
 # The committed pin order of each level is written from its final layout. The check writes
@@ -178,30 +203,43 @@ check-pin-orders: $(TILE_DEF) $(TOP_DEF) $(ECO_DEF) $(TILE_LEF)
 	$(call pin_order,fjc_top) --out build/pin_orders/fjc_top_pins.csv --check $(PIN_ORDERS)/fjc_top_pins.csv
 	$(call pin_order,fjc_top_eco) --out build/pin_orders/fjc_top_eco_pins.csv --check $(PIN_ORDERS)/fjc_top_pins.csv
 
+# Release 1.2 keeps both levels' pins.
+check-pin-orders-lp: $(LP_TILE_DEF) $(LP_TOP_DEF) $(TILE_LEF)
+	mkdir -p build/pin_orders
+	$(call pin_order,fjc_tile_lp) --out build/pin_orders/fjc_tile_lp_pins.csv --check $(PIN_ORDERS)/fjc_tile_pins.csv
+	$(call pin_order,fjc_top_lp) --out build/pin_orders/fjc_top_lp_pins.csv --check $(PIN_ORDERS)/fjc_top_pins.csv
+
 # EQUIVALENCE OF THE LAST NETLIST OF EACH LEVEL
-eq: fjc_tile-eq-final fjc_top-eq-final fjc_top_eco-eq-final
+eq: fjc_tile-eq-final fjc_top-eq-final fjc_top_eco-eq-final fjc_tile_lp-eq-final fjc_top_lp-eq-final
 
 # CONTINUOUS INTEGRATION
-ci: model check-scripts bench mutants layout early checks check-pin-orders eq
+ci: model check-scripts bench mutants layout early checks checks-lp check-pin-orders check-pin-orders-lp eq
 	@echo "ci: all steps passed"
 
 # WHOLE SIGN-OFF
-# The command judges the tile, the top of release 1.0 and its ECO, and the project's own
-# scripts cover the rest on the top and on the ECO alike: the floorplan checks, flat timing
+# The command judges the tile, the top of release 1.0, its ECO (release 1.1), and release 1.2's
+# tile and top. The project's own scripts cover the rest on each top alike: the floorplan checks, flat timing
 # and the boundary table, scan shift and four-state reset simulation on the final netlists,
 # equivalence and the pin orders. Every step runs, and the target fails at the end if any
 # of them failed.
 own: checks flat check-boundary-table flat-eco check-boundary-table-eco fjc_tile-scan-sim fjc_top-scan-sim \
-  fjc_top_eco-scan-sim reset-x-rtl reset-x-final reset-x-rtl-eco reset-x-final-eco eq check-pin-orders
+  fjc_top_eco-scan-sim reset-x-rtl reset-x-final reset-x-rtl-eco reset-x-final-eco eq check-pin-orders \
+  checks-lp flat-lp check-boundary-table-lp fjc_tile_lp-scan-sim fjc_top_lp-scan-sim reset-x-final-lp check-pin-orders-lp
+
+# Release 1.2's levels take the command's extra flags, --release among them, only while
+# signoff/pending holds no row of theirs. An open row leaves such a level OPEN, not passed.
+lp_flags = $(if $(shell grep -s '^$(1):' signoff/pending),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
 
 signoff: layout views eco-sources fjc_top_eco-synth
 	@status=0; \
 	signoff run signoff/fjc_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fjc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fjc_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fjc_tile_lp.toml -j $(SIGNOFF_CORES) $(call lp_flags,fjc_tile_lp) || status=1; \
+	signoff run signoff/fjc_top_lp.toml -j $(SIGNOFF_CORES) $(call lp_flags,fjc_top_lp) || status=1; \
 	$(MAKE) -k own -j 2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: the tile, the top, its ECO and the own checks ran; see each verdict above"
+	echo "signoff: releases 1.0, 1.1 and 1.2 and the own checks ran; see each verdict above"
 
 # POWER BREAKDOWN
 # The tile's power at the workload by class, from the layout, typical parasitics and activity
@@ -224,8 +262,9 @@ release:
 # Each level's layout, abstract, timing views, netlist, parasitics, stand-alone constraints and
 # pin order go to build/handoff/<level> with a list of their checksums. The pin orders must match
 # the layout that is handed off. Release 1.1 is the tile and the ECO of the top, whose files
-# keep the top's names in build/handoff/fjc_top_eco. Beside them, CHANGES.txt says which files
-# differ from release 1.0's top, and the hand-off fails if its abstract or pin order does.
+# keep the top's names in build/handoff/fjc_top_eco. Release 1.2 is build/handoff/fjc_tile_lp
+# and fjc_top_lp, under the levels' own names. Beside each later release, CHANGES.txt says which
+# files differ from the release before, and the hand-off fails if an abstract or pin order does.
 #
 # The stand-alone constraints are written for each level, mode and corner from the project's
 # constraints on the final layout, with every port budget resolved to its reference pin, and
@@ -234,7 +273,7 @@ release:
 # worst slack more than 1 ps from the layout's own timing of that corner and mode.
 HANDOFF := build/handoff
 HANDOFF_SDC := build/handoff_sdc
-HANDOFF_LEVELS := fjc_tile fjc_top fjc_top_eco
+HANDOFF_LEVELS := fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp
 HANDOFF_CASES := func_ss func_ff shift_ss shift_ff
 HANDOFF_SETS := $(foreach level,$(HANDOFF_LEVELS),$(foreach case,$(HANDOFF_CASES),$(level)_$(case)))
 handoff_inputs = build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef \
@@ -245,8 +284,8 @@ handoff_corner = $(lastword $(subst _, ,$(1)))
 
 $(HANDOFF_SDC)/%.pass: scripts/handoff_sdc.tcl \
   constraints/$$(call base_level,$$(call handoff_level,$$*))_$$(call handoff_mode,$$*).sdc \
-  build/$$(call handoff_level,$$*)/final.v build/$$(call handoff_level,$$*)/final.spef build/fjc_tile/10_views_ss.done \
-  build/fjc_tile/10_views_ff.done
+  build/$$(call handoff_level,$$*)/final.v build/$$(call handoff_level,$$*)/final.spef \
+  $$(foreach tile,fjc_tile fjc_tile_lp,build/$$(tile)/10_views_ss.done build/$$(tile)/10_views_ff.done)
 	@mkdir -p $(@D) && rm -f $@
 	@echo "hand-off constraints, $*"
 	@for step in write check; do \
@@ -263,7 +302,7 @@ handoff-sdc: $(foreach set,$(HANDOFF_SETS),$(HANDOFF_SDC)/$(set).pass)
 
 # The top's timing views against the port budgets, as the integration notes give them
 # (doc/budgets_table.rst, committed; written again under build and compared by the check).
-# The ECO's views are held to the same table.
+# The views of the ECO and of release 1.2's top are held to the same table.
 BUDGETS_TABLE := doc/budgets_table.rst
 budgets_inputs = scripts/liberty_budgets.py $(foreach corner,ss ff,build/$(1)/10_views_$(corner).done \
   $(HANDOFF_SDC)/$(1)_func_$(corner).pass)
@@ -272,11 +311,13 @@ liberty_budgets = $(PYTHON) scripts/liberty_budgets.py --views build/$(1)/views 
 budgets-table: $(call budgets_inputs,fjc_top)
 	$(call liberty_budgets,fjc_top) --out $(BUDGETS_TABLE)
 
-check-budgets-table: $(call budgets_inputs,fjc_top) $(call budgets_inputs,fjc_top_eco)
+check-budgets-table: $(call budgets_inputs,fjc_top) $(call budgets_inputs,fjc_top_eco) $(call budgets_inputs,fjc_top_lp)
 	$(call liberty_budgets,fjc_top) --out $(HANDOFF_SDC)/budgets_table.rst
 	diff -u $(BUDGETS_TABLE) $(HANDOFF_SDC)/budgets_table.rst
 	$(call liberty_budgets,fjc_top_eco) --out $(HANDOFF_SDC)/budgets_table_eco.rst
 	diff -u $(BUDGETS_TABLE) $(HANDOFF_SDC)/budgets_table_eco.rst
+	$(call liberty_budgets,fjc_top_lp) --out $(HANDOFF_SDC)/budgets_table_lp.rst
+	diff -u $(BUDGETS_TABLE) $(HANDOFF_SDC)/budgets_table_lp.rst
 
 # $(1) level, $(2) the design's name
 define collect_handoff
@@ -289,14 +330,26 @@ $(foreach case,$(HANDOFF_CASES),cp $(HANDOFF_SDC)/$(1)_$(case).sdc $(HANDOFF)/$(
 cp $(PIN_ORDERS)/$(2)_pins.csv $(HANDOFF)/$(1)/
 endef
 
-handoff: check-pin-orders handoff-sdc check-budgets-table $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level)))
+# $(1) earlier release's folder, $(2) later release's folder
+define changes
+cd $(HANDOFF) && for file in $$(ls $(1)); do \
+  if cmp -s $(1)/$$file $(2)/$$file; then echo "unchanged $$file"; else echo "changed $$file"; fi; \
+done > $(2)/CHANGES.txt
+endef
+
+handoff: check-pin-orders check-pin-orders-lp handoff-sdc check-budgets-table \
+  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level)))
 	$(call collect_handoff,fjc_tile,fjc_tile)
 	$(call collect_handoff,fjc_top,fjc_top)
 	$(call collect_handoff,fjc_top_eco,fjc_top)
-	cd $(HANDOFF) && for file in $$(ls fjc_top); do \
-	  if cmp -s fjc_top/$$file fjc_top_eco/$$file; then echo "unchanged $$file"; else echo "changed $$file"; fi; \
-	done > fjc_top_eco/CHANGES.txt
+	$(call collect_handoff,fjc_tile_lp,fjc_tile)
+	$(call collect_handoff,fjc_top_lp,fjc_top)
+	$(call changes,fjc_top,fjc_top_eco)
+	$(call changes,fjc_tile,fjc_tile_lp)
+	$(call changes,fjc_top_eco,fjc_top_lp)
 	cd $(HANDOFF) && cmp fjc_top/fjc_top.lef fjc_top_eco/fjc_top.lef && cmp fjc_top/fjc_top_pins.csv fjc_top_eco/fjc_top_pins.csv
+	cd $(HANDOFF) && cmp fjc_tile/fjc_tile.lef fjc_tile_lp/fjc_tile.lef && cmp fjc_tile/fjc_tile_pins.csv fjc_tile_lp/fjc_tile_pins.csv
+	cd $(HANDOFF) && cmp fjc_top_eco/fjc_top.lef fjc_top_lp/fjc_top.lef && cmp fjc_top_eco/fjc_top_pins.csv fjc_top_lp/fjc_top_pins.csv
 	for level in $(HANDOFF_LEVELS); do (cd $(HANDOFF)/$$level && sha256sum * > MANIFEST.sha256) || exit 1; done
 
 # README PICTURE

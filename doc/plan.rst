@@ -1120,24 +1120,28 @@ the repair gives its buffers.
      - BUFx2 to BUFx12f, INVx1 to INVx8
 
 Leakage is 0.017 mW of the 16.811 mW, since TT leaks about a seventh of SS.
-Two shares are fixed by the register count and the scan flop:
+The same script splits the registers and the tree further:
 
-- The registers' clock pins draw 6.912 mW of the 7.420 mW internal power
-  (the same script, with the data and scan inputs held still). Every
-  register is an SDFHx1 or larger, and SDFHx1 is the kit's smallest scan
-  flop.
-- Of the clock network's switching power, 1.190 mW charges the registers'
-  and gates' clock pins and 0.394 mW the tree's wires.
+- With the data, scan and output pins held still, the registers' clock pins
+  draw 4.278 mW of internal power. Their outputs draw 2.634 mW and their data
+  and scan inputs 0.508 mW, both set by the workload's data. Every register
+  is an SDFHx1 or larger, and SDFHx1 is the kit's smallest scan flop.
+- Of the tree's switching power, 1.027 mW charges the registers' and gates'
+  clock pins, 0.394 mW the wires and 0.163 mW the inputs of the tree's own
+  buffers.
 
-That is 8.1 mW, 48% of the tile, that no sizing, threshold or placement
-measure reaches. Clock gating would not change it much either: in the
-workload window only 132 registers toggle in fewer than one cycle in ten.
+About 8.4 mW, half the tile, is therefore out of reach of any sizing,
+threshold or placement measure: the registers' clock pins, outputs and
+inputs, and the clock pins that the tree charges. Clock gating would change
+the logic, which the frozen netlist does not allow, and would gain little in
+any case, since only 132 registers toggle in fewer than one cycle in ten.
 
 Bounds of the measures
 ----------------------
 
 The same script gives each measure's bound, with every candidate changed
-whatever its slack:
+whatever its slack. Smaller drives include the kit's xp sizes, which the
+flow's repair leaves out but which a swap after routing can use.
 
 .. list-table::
    :header-rows: 1
@@ -1146,15 +1150,18 @@ whatever its slack:
    * - Measure, taken to its limit
      - Cells
      - Saving
+   * - Every cell outside the tree and the registers to its smallest drive
+     - 5,227
+     - 0.636 mW
+   * - Every leaf buffer of the tree to BUFx6f
+     - 81
+     - 0.396 mW
    * - Every cell outside the clock tree to RVT
      - 4,105
      - 0.352 mW
    * - (of which every register to RVT)
      - 859
      - 0.161 mW
-   * - Every cell outside the clock tree to its smallest drive
-     - 874
-     - 0.050 mW
    * - Every hold buffer removed
      - 719
      - 0.258 mW
@@ -1162,61 +1169,89 @@ whatever its slack:
      - 96
      - 0.080 mW
 
-Together the bounds come to 0.74 mW, which would leave the tile at 16.07 mW,
-0.94 mW above the target, and they ignore timing. Physical measures can't
-reach 15.13 mW at this clock and workload. The goal stays at 15.13 mW, and
-we recover what the margins allow.
+The bounds overlap, and taken one after another they leave the tile at
+about 15.05 mW, just under the target, with no regard to timing. The target
+can be met only if nearly every measure is taken to its limit, which the
+margins of release 1.1 don't allow: the tile's worst setup path has 16.4 ps
+at SS, the tree is balanced to a few picoseconds, and a third of the cells
+lie on paths from or to the ports, whose delays set the views that the
+frozen top reads. We expect to recover a third to a half of the bounds.
+The goal stays at 15.13 mW.
 
 Measures
 --------
 
-Ranked as the breakdown ranks them, and within the margins that release 1.1
-signed off:
+Ranked as the bounds rank them. Each runs on the routed tile of release 1.0,
+takes its candidates from the most slack down, and undoes a change that
+costs margin (below).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 12 28
+   :widths: 24 38 12 26
 
    * - Measure
      - How
      - Expected
      - Risk
-   * - Threshold swaps (run lp-r01)
-     - LVT and SLVT cells become RVT on the routed tile, from the most setup
-       slack down. The flavours share footprint and pins, so no cell moves
-       and no wire changes.
+   * - Downsizing
+     - Combinational and repair cells take the weakest master of their
+       function with the same pins and no greater width, xp sizes included.
+     - 0.4 mW
+     - Slew, and the router on the cells' new pin shapes. Every net on a
+       resized cell is routed again.
+   * - Clock leaves
+     - A leaf buffer whose registers are all off the port paths takes a
+       smaller master, with the clock pins' slew at most 50 ps at SS.
+     - up to 0.2 mW
+     - Skew: a later leaf takes hold from the paths into it. Few leaves are
+       expected to pass.
+   * - Threshold swaps
+     - LVT and SLVT cells, registers included, become RVT. The flavours
+       share footprint and pins, so no wire changes.
      - 0.1 mW
-     - None to slack: each swap is undone if any path through the cell
-       falls below 20 ps of setup or 12 ps of hold, or either corner's worst
-       slack falls below the start's.
-   * - Hold buffers removed (run lp-r02, after the swaps)
-     - A hold buffer goes where the hold slack through it stays above 12 ps
-       at every corner without it. Its nets are joined and routed again,
-       and fill closes the gap.
-     - 0.15 mW
-     - Hold at the fast corner, and the router on the rerouted nets. About
-       420 of the 719 buffers have 20 ps or more of hold slack.
-   * - Rebuild from the clock tree with RVT first (run lp-r03)
-     - The placed tile of release 1.0 is taken through the tree, repair and
-       routing again, with every cell outside the tree made RVT before the
-       repair, which brings LVT back only where setup needs it.
-     - Up to 0.2 mW more than the swaps
-     - The rebuilt tree's insertion delay moves the tile's boundary timing,
-       which the frozen top reads. Flat timing and the top's sign-off
-       decide.
+     - A slower register needs more setup and hold time, and its lighter
+       clock pin moves its leaf's arrival.
+   * - Hold buffers
+     - A hold buffer's loads move to its input net where the margins allow.
+       A buffer that must stay becomes HB1xp67, the kit's smallest delay
+       cell.
+     - 0.1 mW
+     - Hold at FF. 454 of the 719 buffers lie on port paths and stay.
 
-Downsizing is left out (0.05 mW at most), and so are the port buffers,
-which sign-off requires on every port and whose paths set the tile's views.
-With all three measures we expect 16.4 to 16.5 mW, so the power goal will
-stand open.
+A change stays only while every path through the cell keeps 20 ps of setup
+at SS and 12 ps of hold, neither corner's worst slack falls below the
+start's, and no slew or capacitance violation appears. The changed cells
+and their nets are then routed, and the result is extracted. Rerouting
+moves the wires of paths that no measure touched, so a second session on
+the extracted parasitics gives the few paths that lost setup faster
+thresholds, which change no wire, until setup at SS and hold at FF are the
+start's again. All four measures come to about 0.7 mW, which leaves the
+tile near 16.1 mW.
+
+Attempts
+--------
+
+- lp-r01: downsizing, threshold swaps and hold buffers, on the routed tile.
+- lp-r02: the same with the clock leaves.
+- lp-r03: a rebuild with a power plan. The placed tile of release 1.0 is
+  made RVT throughout before the tree is built, and the tile's own tree,
+  repair and routing follow, so that repair brings LVT back only where
+  setup needs it. This rebuilds the tree and changes port paths, so it is
+  judged first by the layout's own timing against release 1.1's margins,
+  and signed off only if it holds them.
+
+The best attempt that holds every margin becomes release 1.2. If it stays
+above 15.13 mW, the power goals of the tile and the top stand open with
+that figure, and everything else must pass.
 
 What each run keeps:
 
-- The clock tree, and every cell on a path from or to a port, keep their
-  masters, so that the tile's insertion delay and timing views, and with
-  them the top's timing, stay as in release 1.0. Registers that share a leaf
-  of the tree with a port register keep theirs too, because an RVT flop's
-  clock pin is lighter and would move its leaf's arrival.
+- The clock tree above the leaves, the leaves of port registers, and every
+  cell on a path from or to a port keep their masters, so that the tile's
+  insertion delay at the ports and its timing views, and with them the top's
+  timing, stay as in release 1.0. Registers that share a leaf with a port
+  register keep theirs too, because an RVT flop's clock pin is lighter and
+  would move its leaf's arrival.
 - The abstract: outline, ports, pins, pin order and LEF equal release 1.0's,
   so release 1.1's top layout takes the new tile as it stands.
 - No margin is given away: the tile's worst setup at SS and worst hold at
@@ -1225,15 +1260,18 @@ What each run keeps:
   +8.4 ps, flat +8.7 and +6.5 ps, +21.8 ps hold on tile 0's wrap
   registers). Insertion delay, SLVT share, utilization, the scan chains and
   the tile's share of the drop keep their limits.
+- Sign-off's electrical check holds every annotated pin to Liberty's slew,
+  capacitance and fanout limits after the changes, as for release 1.0.
 
 Sign-off of release 1.2
 -----------------------
 
 The recovered tile has its own sign-off configuration with the tile's locked
-limits. Its frozen table starts from the routed tile of release 1.0 and
-keeps ports, pins, pin order, outline, the clock tree and the logic (only
-sizes, buffers and thresholds may differ). Placement is kept as well, with
-the removed hold buffers excepted. Its goals, set before the first run:
+limits and the tile's shared settings. Its frozen table starts from the
+routed tile of release 1.0 and keeps ports, pins, pin order, outline, the
+clock tree and the logic (only sizes, thresholds and buffers may differ).
+Placement is kept as well, with the removed hold buffers excepted. Its
+goals, set before the first run:
 
 .. list-table::
    :header-rows: 1
@@ -1246,8 +1284,8 @@ the removed hold buffers excepted. Its goals, set before the first run:
      - at most 15.13
      - 10% below release 1.0
    * - cells_resized
-     - at most 4,105
-     - the threshold candidates
+     - at most 9,332
+     - the downsizing and threshold candidates
    * - cells_removed
      - at most 719
      - the hold buffers
@@ -1255,15 +1293,23 @@ the removed hold buffers excepted. Its goals, set before the first run:
      - 0
      - nothing moves
    * - cells_added
-     - at most 2,157
-     - fill in the gaps, three cells a removed buffer
+     - at most 5,946
+     - fill, one gap for each downsized cell (5,227) or removed buffer (719)
 
-The rebuild of run lp-r03 places nothing anew but rebuilds the tree, so its
-frozen table would drop the clock tree with that reason.
+The clock leaves change masters in the tree, which the clock tree keep
+may count. If it does, run lp-r02 lists the leaves under its exceptions
+with their reason.
 
 The top of release 1.2 is release 1.1's routed top with the new tile in it.
 Its configuration keeps every part of that layout (cells added, removed,
 resized and moved, and nets rerouted, all 0), reads the new tile's run in
-its levels check, and bounds the block's power at 304.7 mW: the top's own
-62.6 mW in release 1.1 (331.6 mW less sixteen tiles at 16.81 mW) plus
-sixteen tiles at 15.13 mW.
+its levels check, and bounds the block's power at 304.71 mW: release 1.1's
+331.60 mW less sixteen tiles at 16.811 mW, which leaves the top's own
+11.66 mW and the table macros' 50.97 mW (an estimate, from the typical-only
+macro view and the limits' 2 mW a macro), plus sixteen tiles at 15.13 mW.
+The top counts each tile at its own run's figure, so its power goal stands
+or falls with the tile's.
+
+Release 1.0 and 1.1 stay as they were: their scripts are unchanged, make
+still rebuilds them, and the release 1.0 checksum check runs before the
+recovery starts.

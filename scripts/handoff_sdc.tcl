@@ -25,11 +25,11 @@ proc abandon {message} {
   puts "HANDOFF SDC CANNOT RUN: $message"
   exit 2
 }
-if {$level ni {fjc_tile fjc_top fjc_top_eco} || $mode ni {func shift} || $corner ni {SS FF} || $step ni {write check}} {
+if {$level ni {fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp} || $mode ni {func shift} || $corner ni {SS FF} || $step ni {write check}} {
   abandon "LEVEL, MODE, CORNER or STEP out of range"
 }
 # The ECO of the top is the top's design in a build folder of its own.
-set design [regsub {_eco$} $level {}]
+set design [regsub {_(eco|lp)$} $level {}]
 set tag ${level}_${mode}_[string tolower $corner]
 set sdc_out $out/$tag.sdc
 set reference_file $out/$tag.reference.txt
@@ -48,7 +48,7 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 if {$design eq "fjc_top"} {
-  lappend libraries $root/build/fjc_tile/views/fjc_tile_[string tolower $corner].lib
+  lappend libraries $root/build/[expr {$level eq "fjc_top_lp" ? "fjc_tile_lp" : "fjc_tile"}]/views/fjc_tile_[string tolower $corner].lib
   lappend libraries $lib_dir/fakeregfile_128x64.lib
 }
 set netlist $build/final.v

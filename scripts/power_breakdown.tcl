@@ -98,41 +98,63 @@ dict for {inst power} $powers {
 }
 
 # CLOCK WIRES
-# The clock buffers' switching power is split between the wires and the pins that they drive.
+# The clock buffers' switching power is split between the wires, the registers' and gates'
+# clock pins, and the inputs of the tree's own buffers, by their share of each net's load.
 set clock_wire 0.0
-set clock_pins 0.0
+set clock_sinks 0.0
+set clock_buffer_inputs 0.0
 dict for {inst power} $powers {
   if {[class_of $inst] ne "clock"} continue
   foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
     set net [get_nets -of_objects $pin]
-    set wire [$net wire_capacitance $scene max]
     set all [$net capacitance $scene max]
-    if {$all > 0} {
-      set clock_wire [expr {$clock_wire + [lindex $power 1] * $wire / $all}]
-      set clock_pins [expr {$clock_pins + [lindex $power 1] * ($all - $wire) / $all}]
+    if {$all <= 0} continue
+    set wire [$net wire_capacitance $scene max]
+    set buffer_pins 0.0
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      set load_cell [get_cells -of_objects $load]
+      if {[string match clkbuf* [get_full_name $load_cell]]} {
+        set lib_pin [lindex [get_lib_pins [get_property $load_cell ref_name]/[get_property $load lib_pin_name]] 0]
+        set buffer_pins [expr {$buffer_pins + [get_property $lib_pin capacitance] * 1e-12}]
+      }
     }
+    set switching [lindex $power 1]
+    set clock_wire [expr {$clock_wire + $switching * $wire / $all}]
+    set clock_buffer_inputs [expr {$clock_buffer_inputs + $switching * $buffer_pins / $all}]
+    set clock_sinks [expr {$clock_sinks + $switching * ($all - $wire - $buffer_pins) / $all}]
   }
 }
 
 # REGISTER CLOCK PINS
-# With the data and scan inputs held still, what a register draws is its clock pin's share.
+# With the data and scan inputs and the output held still, what a register draws is its
+# clock pin's share. The output's own share comes with the output alone let go again.
 set baseline [total_mw]
-set data_pins {}
+set quiet_pins {}
+set output_pins {}
 dict for {inst power} $powers {
   if {[class_of $inst] ne "register"} continue
-  foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
-    if {[get_property $pin lib_pin_name] in {D SI}} { lappend data_pins $pin }
+  foreach pin [get_pins -of_objects $inst] {
+    set pin_name [get_property $pin lib_pin_name]
+    if {$pin_name in {D SI}} { lappend quiet_pins $pin }
+    if {$pin_name in {QN Q}} { lappend output_pins $pin }
   }
 }
-set register_quiet 0.0
-foreach pin $data_pins {
+proc register_internal {} {
+  set sum 0.0
+  dict for {inst power} [instance_powers] {
+    if {[class_of $inst] eq "register"} { set sum [expr {$sum + [lindex $power 0]}] }
+  }
+  return $sum
+}
+foreach pin [concat $quiet_pins $output_pins] {
   sta::set_power_pin_activity $pin 0 0.0
 }
-dict for {inst power} [instance_powers] {
-  if {[class_of $inst] eq "register"} {
-    set register_quiet [expr {$register_quiet + [lindex $power 0]}]
-  }
+set register_clock_only [register_internal]
+source $activity
+foreach pin $quiet_pins {
+  sta::set_power_pin_activity $pin 0 0.0
 }
+set register_with_output [register_internal]
 source $activity
 
 # BOUNDS OF THE MEASURES
@@ -155,22 +177,44 @@ proc swap_all {filter rename} {
 }
 proc not_clock {inst} { expr {[class_of $inst] ne "clock"} }
 proc is_register {inst} { expr {[class_of $inst] eq "register"} }
+proc not_clock_or_register {inst} { expr {[class_of $inst] ni {clock register}} }
 proc is_clock {inst} { expr {[class_of $inst] eq "clock" && ![string match ICG* [master_of $inst]]} }
 proc to_rvt {master} { regsub {_ASAP7_75t_(L|SL)$} $master _ASAP7_75t_R }
+# The weakest master of the same function and pins that is no wider, the kit's xp sizes
+# included, as the recovery stage chooses them.
+set db [ord::get_db]
+proc drive {master} {
+  regexp {^.+?x(p?)([0-9]+)(p([0-9]+))?f?_ASAP7_75t_} $master -> point whole - fraction
+  if {$point eq "p"} { return [expr "0.$whole"] }
+  return [expr {$fraction eq "" ? double($whole) : "$whole.$fraction"}]
+}
+proc pin_names {master} {
+  return [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+}
 proc smallest {master} {
-  if {![regexp {^(.+?)x(\d+f?)_ASAP7_75t_(R|L|SL)$} $master -> function size vt]} { return $master }
-  foreach candidate {1 2 3} {
-    if {[get_lib_cells -quiet ${function}x${candidate}_ASAP7_75t_$vt] ne ""} {
-      return ${function}x${candidate}_ASAP7_75t_$vt
+  global db
+  if {![regexp {^(.+?)x(p?[0-9]+(p[0-9]+)?)f?_ASAP7_75t_(L|R|SL)$} $master -> function - - vt]} { return $master }
+  set own [$db findMaster $master]
+  set best $master
+  foreach lib [$db getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${function}x(p?\\d+(p\\d+)?)f?_ASAP7_75t_${vt}\$" $name]} continue
+      if {[$candidate getWidth] > [$own getWidth] || [pin_names $candidate] ne [pin_names $own]} continue
+      if {[get_lib_cells -quiet $name] eq ""} continue
+      if {[drive $name] < [drive $best]} { set best $name }
     }
   }
-  return $master
+  return $best
 }
+proc leaf_bufx6f {master} { return BUFx6f_ASAP7_75t_L }
+proc is_leaf {inst} { expr {[string match clkbuf_leaf* [get_full_name $inst]]} }
 set bounds {}
 lappend bounds "every register to RVT" [swap_all is_register to_rvt]
 lappend bounds "every cell outside the clock tree to RVT" [swap_all not_clock to_rvt]
-lappend bounds "every cell outside the clock tree to its smallest drive" [swap_all not_clock smallest]
+lappend bounds "every cell outside the clock tree and registers to its smallest drive" [swap_all not_clock_or_register smallest]
 lappend bounds "every clock buffer to RVT" [swap_all is_clock to_rvt]
+lappend bounds "every leaf buffer of the tree to BUFx6f" [swap_all is_leaf leaf_bufx6f]
 set hold [dict get $sums hold_buffer]
 lappend bounds "every hold buffer removed (its own power)" [list [lindex $hold 0] [expr {[lindex $hold 4] * 1e3}]]
 
@@ -188,15 +232,16 @@ foreach class $classes {
     [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
 }
 puts $report ""
-puts $report [format "clock switching: wires %.3f mW, register and gate pins %.3f mW" \
-  [expr {$clock_wire * 1e3}] [expr {$clock_pins * 1e3}]]
+puts $report [format "clock switching: wires %.3f mW, register and gate clock pins %.3f mW, tree buffer inputs %.3f mW" \
+  [expr {$clock_wire * 1e3}] [expr {$clock_sinks * 1e3}] [expr {$clock_buffer_inputs * 1e3}]]
 set register_internal [lindex [dict get $sums register] 1]
-puts $report [format "register internal: clock pin %.3f mW, data and scan inputs %.3f mW" \
-  [expr {$register_quiet * 1e3}] [expr {($register_internal - $register_quiet) * 1e3}]]
+puts $report [format "register internal: clock pin %.3f mW, output %.3f mW, data and scan inputs %.3f mW" \
+  [expr {$register_clock_only * 1e3}] [expr {($register_with_output - $register_clock_only) * 1e3}] \
+  [expr {($register_internal - $register_with_output) * 1e3}]]
 puts $report ""
 puts $report "bounds of the measures (mW saved, cells changed)"
 foreach {name bound} $bounds {
-  puts $report [format "  %-55s %7.3f %6d" $name [lindex $bound 1] [lindex $bound 0]]
+  puts $report [format "  %-68s %7.3f %6d" $name [lindex $bound 1] [lindex $bound 0]]
 }
 puts $report ""
 puts $report "masters by class (cells, mW)"

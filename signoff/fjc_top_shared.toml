@@ -1,6 +1,3 @@
-[vars]
-tile = "build/fjc_tile/views"
-
 # MODES
 [[mode]]
 name = "func"
@@ -14,7 +11,8 @@ sdc = ["constraints/fjc_top_shift.sdc"]
 [[macro]]
 name = "fjc_tile"
 lef = "$tile/fjc_tile.lef"
-gds = "build/fjc_tile/final.gds"
+gds = "$tile_gds"
+report = "$tile_report"
 lib = { slow = "$tile/fjc_tile_ss.lib", typical = "$tile/fjc_tile_tt.lib", fast = "$tile/fjc_tile_ff.lib" }
 
 # JITTER TABLE MACRO

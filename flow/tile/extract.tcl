@@ -5,7 +5,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_def $results/final.def
+set name [expr {[info exists ::env(EXTRACT_NAME)] ? $::env(EXTRACT_NAME) : "final"}]
+read_def $results/$name.def
 
 # CUT RESISTANCE
 # The technology LEF gives the cuts no resistance, so each takes the platform's value in ohms.
@@ -17,4 +18,4 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 # The kit has one set of rules, which serves every corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
+write_spef $results/$name.spef
