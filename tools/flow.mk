@@ -130,7 +130,7 @@ build/%/final.gds: build/%/final.def flow/tile/pin_metal.py
 	@echo "stream of $*"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	  --output $(@D)/final.lyt --lef-files $(ASAP7_LEFS) --reference-dir $(@D)
-	@klayout -zz -rd design_name=$* -rd in_def=$< -rd in_files="$(ASAP7_GDS)" -rd seal_file="" \
+	@klayout -zz -rd design_name=$(call base_level,$*) -rd in_def=$< -rd in_files="$(ASAP7_GDS)" -rd seal_file="" \
 	  -rd out_file=$(@D)/final_merged.gds -rd tech_file=$(@D)/final.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/logs/final_gds.log 2>&1 \
 	  || { tail -20 $(@D)/logs/final_gds.log; exit 1; }

@@ -8,6 +8,7 @@ LP_TOP := fjc_top_lp
 POWER_MEASURES := size threshold hold
 POWER_SETUP_FLOOR := 20
 POWER_HOLD_FLOOR := 12
+POWER_SLEW_BOUND := 100
 
 # RECOVERY STAGE
 # The changes and their routing come first (9_power), the routed result is extracted, and a
@@ -17,7 +18,7 @@ build/$(LP_TILE)/9_power.key: build/fjc_top/release-1.0.pass FORCE
 	@mkdir -p $(@D)
 	@{ gatesyn --version; laypnr --version; sha256sum build/fjc_tile/final.odb build/fjc_tile/final.spef \
 	  flow/tile/setup.tcl flow/tile/power.tcl flow/tile/power_kept.tcl $(call layout_sdc,fjc_tile); \
-	  echo "measures $(POWER_MEASURES), floors $(POWER_SETUP_FLOOR) $(POWER_HOLD_FLOOR)"; } > $@.new
+	  echo "measures $(POWER_MEASURES), floors $(POWER_SETUP_FLOOR) $(POWER_HOLD_FLOOR), slew $(POWER_SLEW_BOUND)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_START := build/fjc_tile/final.odb
@@ -25,6 +26,7 @@ build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_START_SP
 build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_MEASURES := $(POWER_MEASURES)
 build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_SETUP_FLOOR := $(POWER_SETUP_FLOOR)
 build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_HOLD_FLOOR := $(POWER_HOLD_FLOOR)
+build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_SLEW_BOUND := $(POWER_SLEW_BOUND)
 build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: build/$(LP_TILE)/9_power.key
 	$(call run_layout,$(LP_TILE),power,9_power)
 
