@@ -123,9 +123,13 @@ checks: $(TILE_DEF) $(TOP_DEF) $(ECO_DEF)
 	$(call top_checks,$(ECO_DEF),eco_top)
 
 # Release 1.2's tile, and its top with that tile's abstract.
+# The top of release 1.2 must be release 1.1's layout and netlist unchanged, which the sign-off
+# command's frozen check does not judge when start and result are equal.
 checks-lp: $(LP_TILE_DEF) $(LP_TOP_DEF)
 	$(call tile_checks,$(LP_TILE_DEF),lp_tile)
 	$(call top_checks,$(LP_TOP_DEF),lp_top)
+	$(OWN) lp_top_frozen cmp $(ECO_DEF) $(LP_TOP_DEF)
+	$(OWN) lp_top_netlist cmp build/fjc_top_eco/final.v build/fjc_top_lp/final.v
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics in one timer session, for each mode and corner,
@@ -180,10 +184,13 @@ check-boundary-table-eco: flat-eco
 	$(call boundary_table,$(flat_dir_fjc_top_eco)) --out $(flat_dir_fjc_top_eco)/boundary_table.rst
 	diff -u runs/boundary_table.rst $(flat_dir_fjc_top_eco)/boundary_table.rst
 
-# Release 1.2 keeps every cell on the tile's port paths, so its table is held to the top's too.
-check-boundary-table-lp: flat-lp
+# Release 1.2 keeps every cell on the tile's port paths, but rerouting moves some of their wires
+# by a few tenths of a picosecond. Its flat timing is held to release 1.1's instead: the worst
+# setup and hold of every run, and the tightest class of the committed table, must not fall.
+check-margins-lp: flat-lp flat-eco
 	$(call boundary_table,$(flat_dir_fjc_top_lp),$(LP_TILE_DEF:.def=.v)) --out $(flat_dir_fjc_top_lp)/boundary_table.rst
-	diff -u runs/boundary_table.rst $(flat_dir_fjc_top_lp)/boundary_table.rst
+	$(OWN) lp_margins $(PYTHON) scripts/check_margins.py --reference-flat $(flat_dir_fjc_top_eco) \
+	  --reference-table runs/boundary_table.rst --flat $(flat_dir_fjc_top_lp) --table $(flat_dir_fjc_top_lp)/boundary_table.rst
 
 # PIN ORDERS
 # The committed pin order of each level is written from its final layout. The check writes
@@ -224,7 +231,7 @@ ci: model check-scripts bench mutants layout early checks checks-lp check-pin-or
 # of them failed.
 own: checks flat check-boundary-table flat-eco check-boundary-table-eco fjc_tile-scan-sim fjc_top-scan-sim \
   fjc_top_eco-scan-sim reset-x-rtl reset-x-final reset-x-rtl-eco reset-x-final-eco eq check-pin-orders \
-  checks-lp flat-lp check-boundary-table-lp fjc_tile_lp-scan-sim fjc_top_lp-scan-sim reset-x-final-lp check-pin-orders-lp
+  checks-lp flat-lp check-margins-lp fjc_tile_lp-scan-sim fjc_top_lp-scan-sim reset-x-final-lp check-pin-orders-lp
 
 # Release 1.2's levels take the command's extra flags, --release among them, only while
 # signoff/pending holds no row of theirs. An open row leaves such a level OPEN, not passed.
@@ -249,7 +256,7 @@ build/power/%/breakdown.txt: scripts/power_breakdown.tcl build/signoff/%/report.
 	@RUN=build/signoff/$* OUT=$(@D) openroad -exit -no_init -threads 4 scripts/power_breakdown.tcl \
 	  > $(@D)/breakdown.log 2>&1 || { tail -5 $(@D)/breakdown.log; exit 1; }
 
-power-breakdown: build/power/fjc_tile/breakdown.txt
+power-breakdown: build/power/fjc_tile/breakdown.txt build/power/fjc_tile_lp/breakdown.txt
 
 # RELEASE
 # The whole sign-off with the command's release bars, at which nothing may be open, and then

@@ -423,3 +423,122 @@ EC-8 and EC-9 came up while the new testbench run was written.
        side.
      - ``sat_before_word``
      - open: the test's weakness stands
+
+Release 1.2
+===========
+
+The power recovery plan (Plumbago-FJC plan, section Release 1.2 power
+recovery) was reviewed before its first run, against the release 1.2 issue,
+with the breakdown of the release 1.0 tile, the draft recovery stage and
+trial sessions on the routed tile at hand. The review found PR-1 to PR-12.
+The plan, the breakdown script and the stage were revised before run
+lp-r01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - PR-1
+     - The bounds that showed 15.13 mW out of reach left out the kit's xp
+       sizes and the tree's buffer sizes. With them, every bound taken in
+       turn leaves the tile at about 15.05 mW.
+     - serious
+     - The breakdown script tries every drive of a function, xp included,
+       and bounds the leaves at BUFx6f. The plan now says that only the
+       sum of the bounds, with no regard to timing, reaches the target.
+     - Breakdown of the release 1.0 tile (runs/power)
+     - fixed
+   * - PR-2
+     - Downsizing was dismissed at 0.05 mW. A guarded trial with xp sizes
+       saved 0.148 mW at 20 ps of setup.
+     - serious
+     - Downsizing with xp sizes is the first measure of the stage.
+     - lp-r01
+     - fixed
+   * - PR-3
+     - The plan had no clock tree measure, and the rebuild kept the same
+       buffer list.
+     - serious
+     - The stage has a leaf measure for leaves off the port registers,
+       with the margins and a 50 ps clock slew bound at SS.
+     - lp-r02
+     - fixed; see the run for what passed
+   * - PR-4
+     - The registers' "clock pin" share kept the outputs' switching, and
+       the tree's pin share kept its own buffers' inputs.
+     - minor
+     - The script holds the outputs still too and splits the tree's load:
+       clock pins 4.278 mW, outputs 2.634 mW, tree buffer inputs 0.163 mW.
+     - Breakdown of the release 1.0 tile
+     - fixed
+   * - PR-5
+     - The expected savings were twice what the draft stage gave (16.67 mW
+       after swaps and hold removal), and 454 of the 719 hold buffers lie on
+       kept port paths.
+     - minor
+     - The expected figures are restated from the bounds and the trials.
+     - lp-r01
+     - fixed
+   * - PR-6
+     - The hold buffer loop had no setup guard, the final check let 0.05 ps
+       go, and it judged the routed result on stale parasitics.
+     - serious
+     - Every change goes through one margin test (setup, hold at both
+       corners, slew and capacitance counts). The routed result is
+       extracted and a second session holds it to the start's setup at SS
+       and hold at FF with no tolerance.
+     - lp-r01 (stage 9_final)
+     - fixed
+   * - PR-7
+     - The RVT-first rebuild changes port paths and the tree, which the
+       plan's keeps and goals forbid, and had no configuration.
+     - minor
+     - The plan says that the rebuild is judged first by the layout's own
+       timing against release 1.1's margins and is signed off only if it
+       holds them.
+     - lp-r03
+     - open: the rebuild misses the margins
+   * - PR-8
+     - The first and second attempts were one stage with one switch.
+     - minor
+     - The attempts are the in-place recovery, the same with the clock
+       leaves, and the rebuild with a power plan, each with its record.
+     - lp-r01 to lp-r03
+     - fixed
+   * - PR-9
+     - Resizing hold buffers, which the issue lists, was missing.
+     - minor
+     - A hold buffer that must stay becomes HB1xp67 where the margins
+       allow.
+     - lp-r01
+     - fixed
+   * - PR-10
+     - The top's power bound of 304.7 mW was rounded below the figure that
+       a tile at exactly 15.13 mW gives (304.707 mW).
+     - minor
+     - The bound is 304.71 mW, and the plan names the top's own cells and
+       the macros' estimate behind it.
+     - fjc_top_lp configuration
+     - fixed
+   * - PR-11
+     - xp masters have other pin shapes, so resized cells need new routes.
+     - minor
+     - Every net on a resized cell is routed again, and the router's check
+       must find nothing.
+     - lp-r01
+     - fixed
+   * - PR-12
+     - The plan left out the electrical bar after changes, the clock gates'
+       share, the repair buffers' counts, the review rows, and that releases
+       1.0 and 1.1 stay buildable.
+     - minor
+     - Added to the plan, and the breakdown lists every master of every
+       class.
+     - Plan, this table
+     - fixed

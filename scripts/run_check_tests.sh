@@ -51,6 +51,18 @@ expect pin_alignment/top_bad 1 "FIGURE misaligned_pins 12" "FIGURE unjoined_pair
 expect pin_alignment/missing_def 2 -- \
     scripts/check_pin_alignment.py --def $cases/missing.def "${tile_lefs[@]}"
 
+# MARGINS OF A LATER RELEASE
+margins=$cases/margins
+expect margins/better 0 "FIGURE margins_lost 0" -- scripts/check_margins.py --reference-flat $margins/reference \
+    --reference-table $margins/table_reference.rst --flat $margins/better --table $margins/table_better.rst
+expect margins/flat_setup_lost 1 "FIGURE margins_lost 1" "FAIL worst setup_slack: 8.4 ps (func_ss) against 8.7 ps (func_ss)" -- \
+    scripts/check_margins.py --reference-flat $margins/reference --reference-table $margins/table_reference.rst \
+    --flat $margins/worse --table $margins/table_better.rst
+expect margins/class_hold_lost 1 "FIGURE margins_lost 1" -- scripts/check_margins.py --reference-flat $margins/reference \
+    --reference-table $margins/table_reference.rst --flat $margins/better --table $margins/table_worse.rst
+expect margins/missing_run 2 -- scripts/check_margins.py --reference-flat $margins/reference \
+    --reference-table $margins/table_reference.rst --flat $margins/missing --table $margins/table_better.rst
+
 # SLVT SHARE
 expect slvt/netlist_good 0 "FIGURE slvt_pct 20.00" -- scripts/check_slvt.py --netlist $cases/netlist_good.v
 expect slvt/netlist_bad 1 "FIGURE slvt_pct 60.00" -- scripts/check_slvt.py --netlist $cases/netlist_bad.v

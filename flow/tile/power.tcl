@@ -4,6 +4,7 @@ set results $::env(RESULTS_DIR)
 set measures $::env(POWER_MEASURES)
 set setup_floor $::env(POWER_SETUP_FLOOR)
 set hold_floor $::env(POWER_HOLD_FLOOR)
+set slew_bound $::env(POWER_SLEW_BOUND)
 
 read_db $::env(POWER_START)
 set ::clock_tree_built 1
@@ -47,11 +48,22 @@ proc holds {inst} {
     && $slews <= $start_slews && $caps <= $start_caps}]
 }
 
-# A master change is kept only if the margins hold, and is otherwise undone.
+# A master change is kept only if the margins hold and the cell's output slew at the slow
+# corner stays within the slew bound or its start's, and is otherwise undone. A weaker cell
+# behind a long net would otherwise pass with a slew near Liberty's 320 ps limit.
+proc output_slew {inst} {
+  set slew 0.0
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set value [get_property $pin slew_max]
+    if {$value ne "" && $value > $slew} { set slew $value }
+  }
+  return $slew
+}
 proc try_master {inst master} {
   set old [get_property $inst ref_name]
+  set bound [expr {max($::slew_bound, [output_slew $inst])}]
   replace_cell $inst [get_lib_cells $master]
-  if {[holds $inst]} { return 1 }
+  if {[output_slew $inst] <= $bound && [holds $inst]} { return 1 }
   replace_cell $inst [get_lib_cells $old]
   return 0
 }
@@ -121,8 +133,42 @@ set changes {}
 set resized {}
 proc note_change {inst old reroute} {
   global changes resized
-  dict set changes [get_full_name $inst] [list $old [get_property $inst ref_name]]
+  set name [get_full_name $inst]
+  if {[dict exists $changes $name]} { set old [lindex [dict get $changes $name] 0] }
+  dict set changes $name [list $old [get_property $inst ref_name]]
   if {$reroute} { dict set resized [get_full_name $inst] $inst }
+}
+
+# CLOCK LEAVES
+# A leaf buffer of the tree whose registers are all off the port paths takes a smaller
+# master where the margins allow, and the clock pins' slew stays within 50 ps at the slow
+# corner. The leaves go first, since the other measures spend the slack that a later leaf
+# would need. The leaves of the port registers, and every buffer above the leaves, keep theirs,
+# so that the port registers' arrivals stay as they are.
+set leaves_resized 0
+if {"clock" in $measures} {
+  foreach inst [get_cells clkbuf_leaf*] {
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+    if {[dict exists $port_leaves [get_full_name $net]]} continue
+    set old [get_property $inst ref_name]
+    set good $old
+    foreach master [lreverse [smaller_masters $old]] {
+      replace_cell $inst [get_lib_cells $master]
+      set slew 0
+      foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      if {$slew > 50 || ![holds $inst]} {
+        replace_cell $inst [get_lib_cells $good]
+        break
+      }
+      set good $master
+    }
+    if {[get_property $inst ref_name] ne $old} {
+      note_change $inst $old 1
+      incr leaves_resized
+    }
+  }
 }
 
 # DOWNSIZING
@@ -146,15 +192,11 @@ if {"size" in $measures} {
 
 # THRESHOLD SWAPS
 # An LVT or SLVT cell becomes RVT, which has the same footprint and pins, so no wire changes.
-# Registers off the port paths and their leaves are swapped too: an RVT register needs more
-# setup and hold time, which the margins see.
+# Registers keep theirs: an RVT flop's clock pin is lighter, which moves its leaf's arrival
+# and, through the mean arrival that the top's input budgets count from, the top's timing.
 set threshold_swaps 0
 if {"threshold" in $measures} {
-  set cells [free_cells]
-  foreach inst [get_cells *] {
-    if {[is_register $inst] && ![dict exists $kept [get_full_name $inst]]} { lappend cells $inst }
-  }
-  foreach inst [by_setup_slack $cells] {
+  foreach inst [by_setup_slack [free_cells]] {
     set old [get_property $inst ref_name]
     if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $old -> base vt]} continue
     if {[lindex [slacks $inst] 0] < $setup_floor} continue
@@ -225,37 +267,6 @@ if {"hold" in $measures} {
   }
 }
 
-# CLOCK LEAVES
-# A leaf buffer of the tree whose registers are all off the port paths takes a smaller
-# master where the margins allow, and the clock pins' slew stays within 50 ps at the slow
-# corner. The leaves of the port registers, and every buffer above the leaves, keep theirs,
-# so that the port registers' arrivals stay as they are.
-set leaves_resized 0
-if {"clock" in $measures} {
-  foreach inst [get_cells clkbuf_leaf*] {
-    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
-    if {[dict exists $port_leaves [get_full_name $net]]} continue
-    set old [get_property $inst ref_name]
-    set good $old
-    foreach master [lreverse [smaller_masters $old]] {
-      replace_cell $inst [get_lib_cells $master]
-      set slew 0
-      foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-        set slew [expr {max($slew, [get_property $pin slew_max])}]
-      }
-      if {$slew > 50 || ![holds $inst]} {
-        replace_cell $inst [get_lib_cells $good]
-        break
-      }
-      set good $master
-    }
-    if {[get_property $inst ref_name] ne $old} {
-      note_change $inst $old 1
-      incr leaves_resized
-    }
-  }
-}
-
 # ROUTING
 # Fill closes the gaps that smaller and removed cells leave, and every net on a cell whose
 # pins changed shape is routed again.
@@ -307,7 +318,7 @@ close $file
 set report [open $results/9_power.txt w]
 puts $report [format "start: setup WNS ss %.1f ps, hold WNS ss %.1f ps, ff %.1f ps" {*}[lrange $start 0 2]]
 puts $report "kept: $kept_clock clock tree cells but for the leaf measure, $kept_port cells on port paths, $kept_leaf registers on their leaves"
-puts $report "measures: $measures, floors $setup_floor ps setup and $hold_floor ps hold"
+puts $report "measures: $measures, floors $setup_floor ps setup and $hold_floor ps hold, slew bound $slew_bound ps"
 puts $report "downsized: $downsized"
 puts $report "threshold swaps: $threshold_swaps"
 puts $report "hold buffers removed: [llength $removed], made delay cells: $hold_resized"
