@@ -78,9 +78,50 @@ if {[llength $unannotated]} {
 
 # CONSTRAINTS
 # The SDC sets the port budgets from the clock's mean arrival, so it comes after the
-# parasitics.
+# parasitics. Its helper names the register nearest the mean, which a drift of the mean far
+# below a picosecond among 50,000 registers can change. The budgets count instead from the
+# register nearest the mean on arrivals rounded to 0.1 ps, the lowest name among equals, as
+# in the hand-off constraints.
+set helper /opt/signoff/sdc.tcl
+if {![file readable $helper]} {
+  abandon "$helper is missing"
+}
+source $helper
+foreach command {::clock_arrival::measure ::clock_arrival::at_vertex at_mean_arrival} {
+  if {[info commands $command] eq ""} {
+    abandon "the constraints' helper has no $command"
+  }
+}
+proc tenths {seconds} {
+  expr {round([sta::time_sta_ui $seconds] * 10)}
+}
+proc at_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} { return [list -clock $name] }
+  set ranked {}
+  dict for {pin latency} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {scene time} [dict get $rising $name] {
+      set off [expr {max($off, abs([tenths $time] - [tenths [dict get $means $scene]]))}]
+    }
+    lappend ranked [list $off [get_full_name [$pin instance]] $pin]
+  }
+  if {![llength $ranked]} { abandon "no register of $name to count its budgets from" }
+  lassign [lindex [lsort -integer -index 0 [lsort -ascii -index 1 $ranked]] 0] off register pin
+  puts [format "FIGURE %s_%s reference_%s %s" $::mode [string tolower $::corner] $name $register]
+  return [list -clock $name -reference_pin $pin]
+}
+rename source source_file
+proc source {args} {
+  if {[lindex $args end] eq $::helper} return
+  uplevel 1 [list source_file {*}$args]
+}
 set ::clock_tree_built 1
 read_sdc $root/constraints/fjc_top_$mode.sdc
+rename source {}
+rename source_file source
 set_propagated_clock [all_clocks]
 
 # The timer passes no rising edge through an ICG whose SE is held at 1, which leaves
