@@ -179,6 +179,24 @@ busy) from a simulation without cell delays, so glitch power is left out:
 Leakage is 1.05 mW of the top's figure and 0.02 mW of a tile's, at TT. The
 slow and fast corners' power was not run.
 
+Release 1.2 recovers power in the tile only (run lp-r01), and its top is
+release 1.1's layout with that tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Part
+     - Power
+     - Source
+   * - One tile
+     - 16.23 mW
+     - run lp-r01, against 16.81 mW in release 1.0 and the goal of 15.13 mW
+   * - Whole block as sign-off counts it
+     - 322.3 mW
+     - run lp-r01 at the top: release 1.1's figure less sixteen times
+       0.58 mW; an estimate, as above
+
 APB
 ===
 
@@ -326,8 +344,10 @@ layout. The tile's files are those of release 1.0.
      - Constraints of the functional and scan shift modes at each corner, as
        signed off, written out as plain SDC. Each port budget counts from a
        named reference register (``-reference_pin``), the one nearest the
-       mean clock arrival at that corner, so the files need nothing but the
-       netlist.
+       mean clock arrival at that corner with arrivals rounded to 0.1 ps
+       (the lowest name among equals), so the files need nothing but the
+       netlist. From release 1.2 the rounding keeps a drift of the mean far
+       under a picosecond from naming another register.
    * - ``fjc_top_pins.csv``
      - Pin order, as committed in ``doc/pins``
 

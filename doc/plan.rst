@@ -1240,6 +1240,13 @@ Attempts
   judged first by the layout's own timing against release 1.1's margins,
   and signed off only if it holds them.
 
+Two things changed on the way, both in lp-r01's record. Registers keep their
+thresholds after all: a lighter RVT clock pin moved the leaves' arrivals, and
+through the input budgets, which count from the register nearest the mean
+arrival, flat timing of the top. And a changed cell's output slew must stay
+within 100 ps at SS or its start's, since the margin test alone let a weak
+cell drive a long net at Liberty's 320 ps limit.
+
 The best attempt that holds every margin becomes release 1.2. If it stays
 above 15.13 mW, the power goals of the tile and the top stand open with
 that figure, and everything else must pass.

@@ -16,6 +16,23 @@ fjc_tile,setup_slack_ns,0.016363
 fjc_tile,synth_cells,12610
 fjc_tile,timed_endpoints,15852
 fjc_tile,wire_length_um,67145
+fjc_tile_lp,bench_cycles,6632
+fjc_tile_lp,bench_samples_per_cycle,48
+fjc_tile_lp,bench_workload_end_ns,4485
+fjc_tile_lp,bench_workload_start_ns,3241.5
+fjc_tile_lp,cell_area_um2,2261.69
+fjc_tile_lp,core_area_um2,3435.95
+fjc_tile_lp,die_area_um2,3467.62
+fjc_tile_lp,excepted_endpoints,1272
+fjc_tile_lp,exceptions,9
+fjc_tile_lp,hold_slack_ns,0.008388
+fjc_tile_lp,max_delays_ns,0.7779
+fjc_tile_lp,period_ns,0.6779
+fjc_tile_lp,power_mw,16.2281
+fjc_tile_lp,setup_slack_ns,0.017388
+fjc_tile_lp,synth_cells,12610
+fjc_tile_lp,timed_endpoints,15852
+fjc_tile_lp,wire_length_um,67248.5
 fjc_top,bench_cycles,6632
 fjc_top,bench_samples_per_cycle,48
 fjc_top,bench_workload_end_ns,4485
@@ -50,3 +67,20 @@ fjc_top_eco,setup_slack_ns,0.016118
 fjc_top_eco,synth_cells,7494
 fjc_top_eco,timed_endpoints,28062
 fjc_top_eco,wire_length_um,97209.3
+fjc_top_lp,bench_cycles,6632
+fjc_top_lp,bench_samples_per_cycle,48
+fjc_top_lp,bench_workload_end_ns,4485
+fjc_top_lp,bench_workload_start_ns,3241.5
+fjc_top_lp,cell_area_um2,1844.71
+fjc_top_lp,core_area_um2,71865
+fjc_top_lp,die_area_um2,72160.7
+fjc_top_lp,excepted_endpoints,514
+fjc_top_lp,exceptions,19
+fjc_top_lp,hold_slack_ns,0.006497
+fjc_top_lp,max_delays_ns,10.6779
+fjc_top_lp,period_ns,0.6779
+fjc_top_lp,power_mw,322.26
+fjc_top_lp,setup_slack_ns,0.016118
+fjc_top_lp,synth_cells,7494
+fjc_top_lp,timed_endpoints,28062
+fjc_top_lp,wire_length_um,97209.3
