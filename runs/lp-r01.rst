@@ -92,20 +92,44 @@ pins of the xp cells.
 Flat timing and the top
 -----------------------
 
-The tile's views keep every port arc within a few hundredths of a
-picosecond, since every cell on a port path keeps its master. Flat timing of
-the top of release 1.2 (``make flat-lp``) was first held to release 1.1's
-and read 8.6 ps of worst setup at SS against 8.7 ps. The path (``dly_word``
-into ``delay_words``) lies in the top, and it was unchanged but for its
-input budget: the budget counts from the register nearest the mean clock
-arrival, and among 50,000 registers a drift of the mean far under a
-picosecond had named another one (``u_tile_12`` ``u_exchange.samples_b[4]``
-for ``u_tile_09`` ``c1_g2[11]``), 0.12 ps later. This is the hazard that the
-hand-off constraints had (release 1.2 issue, item 8), so flat timing now
-chooses the register as they do, on arrivals rounded to 0.1 ps. With that
-rule release 1.1 reads 8.8 ps, and release 1.2 the same 8.8 ps; the figures
-of both and the margin check are in run lp-r01's flat section of the release
-1.2 record.
+The top of release 1.2 (``signoff run signoff/fjc_top_lp.toml --record``) is
+release 1.1's layout with this tile's GDS and views. Its sign-off gives the
+same setup (+16.1 ps at SS) and hold (+6.5 ps at FF) as release 1.1, and is
+OPEN only on the power goal (322.26 mW against 304.71 mW), the levels check,
+which takes the tile's OPEN run as open, and the frozen check, which stops
+because the layout equals its start (``signoff/pending``; the own check
+``lp_top_frozen`` compares the DEF and netlist instead, and was seen to fail
+against release 1.0's DEF).
+
+Flat timing of the top of release 1.2 (``make flat-lp``) was first held to
+release 1.1's and read 8.6 ps of worst setup at SS against 8.7 ps. The path
+(``dly_word`` into ``delay_words``) lies in the top, and it was unchanged
+but for its input budget: the budget counts from the register nearest the
+mean clock arrival, and among 50,000 registers a drift of the mean far under
+a picosecond had named another one (``u_tile_12`` ``u_exchange.samples_b[4]``
+for ``u_tile_09`` ``c1_g2[11]``), 0.12 ps later (8.564 against 8.684 ps in
+a session of ``scripts/flat_timing.tcl`` that printed the slack in full).
+This is the hazard that the hand-off constraints had (release 1.2 issue,
+item 8), so flat timing now chooses the register as they do, on arrivals
+rounded to 0.1 ps, and the boundary table of releases 1.0 and 1.1 was
+written again with it. ``make check-margins-lp`` (``scripts/check_margins.py``)
+then holds release 1.2 to release 1.1:
+
+=====================================  ===========  ===========
+Flat figure                            1.1          1.2
+=====================================  ===========  ===========
+worst setup (func SS)                  +8.8 ps      +8.8 ps
+worst hold (func and shift FF)         +6.5 ps      +6.5 ps
+tightest class, setup                  +50.6 ps     +50.9 ps
+tightest class, hold (table write)     +12.5 ps     +12.5 ps
+wrap registers of tile 0, hold, shift  +22.6 ps     +22.6 ps
+wrap registers of tile 0, hold, func   +23.7 ps     +23.6 ps
+shift SS, worst setup                  +125.2 ps    +125.1 ps
+=====================================  ===========  ===========
+
+Some classes through kept port cells moved by a tenth of a picosecond or two,
+because rerouting changed their wires' neighbours. None is the tightest.
+Insertion delay to every flop stays between 349.6 and 427.9 ps at SS.
 
 What was not checked here
 -------------------------

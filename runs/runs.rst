@@ -25,6 +25,9 @@ top-r05     2026-12-24  fjc_top   sign-off         18.8      0.0       6.4      
 top-r06a    2026-12-24  fjc_top   flat timing      9.7       0.0       6.5       0           0      --
 top-r06     2026-12-24  fjc_top   sign-off         16.1      0.0       6.5       0           0      1844.7 um2
 eco-r01     2026-12-24  fjc_top   sign-off (ECO)   16.1      0.0       6.5       0           0      1844.7 um2
+lp-r01      2026-12-25  fjc_tile  sign-off (1.2)   17.4      0.0       8.4       0           0      2261.7 um2
+lp-r02      2026-12-25  fjc_tile  detailed route   16.5      0.0       7.4       0           0      --
+lp-r03      2026-12-25  fjc_tile  detailed route   7.2       0.0       6.8       0           0      2310.5 um2
 ==========  ==========  ========  ===============  ========  ========  ========  ==========  =====  ==========
 
 - tile-p01: placed with ideal clocks. The scan chains were not stitched yet.
@@ -82,3 +85,12 @@ tile, the top and the ECO top with the release bars, every own script on both to
 hand-off passed, and every sign-off figure equalled those of tile-r05, top-r06 and eco-r01 (record
 release-1.1). The first attempt, on commit ab3d6bf, stopped at the ECO top's sign-off, whose
 patched sources make signoff did not yet build.
+- lp-r01: release 1.2, power recovery on the routed tile of release 1.0 (downsizing with xp sizes,
+  threshold swaps, hold buffers removed or made delay cells). 16.23 mW against 16.81 mW and the
+  goal of 15.13 mW; every margin kept. The top of release 1.1 with this tile is OPEN on the power goals, on the
+  levels check that follows the tile's, and on a frozen check that refuses an unchanged layout
+  (record lp-r01).
+- lp-r02: as lp-r01 with smaller clock leaves first. Hold at FF fell to 7.4 ps on the routed
+  wires; not kept (record lp-r02).
+- lp-r03: the placed tile of release 1.0 made RVT before the tree and built again from there.
+  Setup 7.2 ps and hold 6.8 ps, and the tree 5 ps later; stopped before sign-off (record lp-r03).

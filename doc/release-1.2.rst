@@ -1,0 +1,128 @@
+========================
+Plumbago-FJC release 1.2
+========================
+
+Release 1.2 recovers power in the tile at the same clock, function, outline
+and pins, and gives no timing margin away. The goal was 10% less power per
+tile at the testbench's sustained workload, at most 15.13 mW against release
+1.0's 16.81 mW. Release 1.2 reaches 16.23 mW, 3.5% less, and the goal stands
+open (Plumbago-FJC plan, section Release 1.2 power recovery). The top is
+release 1.1's layout unchanged, with the new tile in it, so the block keeps
+release 1.1's function.
+
+The recovery
+============
+
+The tile's routed layout of release 1.0 goes through a recovery stage
+(``flow/tile/power.tcl``, then ``flow/tile/power_fix.tcl`` on the extracted
+result; run lp-r01):
+
+- 3,864 combinational and repair cells take a weaker master of the same
+  function, width and pins, most of them INVx1 to INVxp33 and NOR2x1 to
+  NOR2xp33 on the adder trees;
+- 878 LVT and SLVT cells become RVT;
+- 82 hold buffers are removed and 179 become HB1xp67;
+- the 7,540 nets on changed cells are routed again, and three cells on a path
+  that the new wires slowed become SLVT.
+
+Every cell on a path from or to a port, the clock tree, and the registers
+keep their masters, so the tile's abstract, insertion delay and views stay as
+in release 1.0. A change stays only while the paths through it keep 20 ps of
+setup and 12 ps of hold, neither corner's worst slack falls, and its output
+slew stays within 100 ps.
+
+Power at the workload, TT, by the breakdown script on each sign-off run
+(``make power-breakdown``):
+
+=====================  ==========  ==========  ==========
+Class                  1.0         1.2         Saving
+=====================  ==========  ==========  ==========
+Clock network          2.514 mW    2.518 mW    -0.004 mW
+Registers              8.745 mW    8.573 mW    0.172 mW
+Combinational logic    4.501 mW    4.191 mW    0.310 mW
+Hold buffers           0.258 mW    0.196 mW    0.062 mW
+Port buffers           0.618 mW    0.617 mW    0.001 mW
+Repair buffers         0.176 mW    0.133 mW    0.043 mW
+Tile                   16.811 mW   16.228 mW   0.583 mW
+=====================  ==========  ==========  ==========
+
+The measures were not run apart in the release's run, so the saving is given
+by class, not by measure. The registers' share comes through the smaller
+loads that the downsized cells put on their outputs. About half the
+tile, the registers' clock pins, outputs and inputs and the clock pins that
+the tree charges, is out of reach of any physical measure.
+
+Two other attempts missed the margins and were not kept: the clock leaves
+made smaller (run lp-r02, 1.0 ps of hold lost at FF once routed) and a
+rebuild from the placed tile with every cell RVT first (run lp-r03, setup
++7.2 ps and hold +6.8 ps).
+
+Sign-off
+========
+
+==================================  ===================  ===================
+Figure                              ``fjc_tile``, 1.2    ``fjc_top``, 1.2
+==================================  ===================  ===================
+Verdict                             SIGNOFF OPEN         SIGNOFF OPEN
+Setup WNS at SS (677.9 ps)          +17.4 ps             +16.1 ps
+Hold WNS at FF                      +8.4 ps              +6.5 ps
+Power at the workload, TT (goal)    16.23 mW (15.13)     322.3 mW (304.71),
+                                                         an estimate
+Static drop                         0.39%                as release 1.1
+==================================  ===================  ===================
+
+Everything else passed in both runs. The open items, in ``signoff/pending``:
+
+- the tile's power goal, and the top's, which counts each tile at the tile's
+  figure;
+- the top's levels check, which takes the tile's OPEN run as open;
+- the top's frozen check and the goals that it measures: the check stops
+  because the top's layout equals its start, release 1.1's, which it is meant
+  to. The project's own check compares the top's DEF and netlist with
+  release 1.1's byte for byte and passes.
+
+The tile's frozen check against release 1.0 passed: ports, pins, pin order,
+outline, clock tree, logic and placement unchanged but for the 82 removed
+hold buffers; 4,479 cells resized, none added or moved.
+
+The project's own scripts pass on the top of release 1.2 as on release
+1.1's: flat timing at SS and FF in both modes, held to release 1.1's worst
+setup (+8.8 ps), worst hold (+6.5 ps) and tightest boundary class (hold
++12.5 ps into the table's write port, and +22.6 ps on tile 0's wrap registers
+across a tile edge), scan shift through every chain, the four-state reset
+check, equivalence of both final netlists with the RTL, the floorplan checks
+(tile utilization 66.4%, SLVT 6.1%), insertion delay under 650 ps, and the pin
+orders of release 1.0.
+
+Hand-off
+========
+
+``make handoff`` writes release 1.2 to ``build/handoff/fjc_tile_lp`` and
+``build/handoff/fjc_top_lp``, under the levels' own names, beside releases 1.0
+and 1.1. Against release 1.1:
+
+- unchanged: both levels' LEF and pin order (``make handoff`` fails
+  otherwise), and the top's netlist and SPEF;
+- changed: the tile's GDS, netlist, SPEF and timing models, and the top's GDS,
+  which holds the tile, and its timing models, which read the tile's.
+
+Release 1.2 also changes how every hand-off constraint file names its
+reference register (release 1.2 issue, item 8): the register nearest the
+mean clock arrival is now chosen on arrivals rounded to 0.1 ps, the lowest
+name among equals. The constraint files of every level and release are
+therefore written again with other reference pins and the same budgets, and
+the SS files of releases 1.0 and 1.1 now name the same register. Flat timing
+uses the same rule, which moved the top's worst setup from 8.7 to 8.8 ps in
+release 1.0 and 1.1 alike.
+
+Known limitations
+=================
+
+- The power goal is not met (16.23 mW against 15.13 mW), and the block's
+  figure follows from it.
+- The clock tree above the leaves and the 3,039 cells on port paths were not
+  worked on, so that the frozen top keeps its timing.
+- Figures through the table macros, the block's power among them, are
+  estimates from their typical-only view.
+- The limitations of release 1.1 stand (Plumbago-FJC release 1.1, section
+  Known limitations).
