@@ -21,14 +21,15 @@ build/$(LP_TILE)/9_power.key: build/fjc_top/release-1.0.pass FORCE
 	  echo "measures $(POWER_MEASURES), floors $(POWER_SETUP_FLOOR) $(POWER_HOLD_FLOOR), slew $(POWER_SLEW_BOUND)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_START := build/fjc_tile/final.odb
-build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_START_SPEF := build/fjc_tile/final.spef
-build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_MEASURES := $(POWER_MEASURES)
-build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_SETUP_FLOOR := $(POWER_SETUP_FLOOR)
-build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_HOLD_FLOOR := $(POWER_HOLD_FLOOR)
-build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: export POWER_SLEW_BOUND := $(POWER_SLEW_BOUND)
+# The settings go to the stage's command alone: a target's exported variables would reach the
+# stages of release 1.0 that it depends on as well.
 build/$(LP_TILE)/9_power.odb build/$(LP_TILE)/9_power.def: build/$(LP_TILE)/9_power.key
-	$(call run_layout,$(LP_TILE),power,9_power)
+	@mkdir -p $(@D)/logs
+	@echo "layout power of $(LP_TILE)"
+	@RESULTS_DIR=$(@D) SDC_FILE=$(call layout_sdc,fjc_tile) CORNER=SS POWER_START=build/fjc_tile/final.odb \
+	  POWER_START_SPEF=build/fjc_tile/final.spef POWER_MEASURES="$(POWER_MEASURES)" \
+	  POWER_SETUP_FLOOR=$(POWER_SETUP_FLOOR) POWER_HOLD_FLOOR=$(POWER_HOLD_FLOOR) POWER_SLEW_BOUND=$(POWER_SLEW_BOUND) \
+	  $(LAYOUT) flow/tile/power.tcl > $(@D)/logs/9_power.log 2>&1 || { tail -20 $(@D)/logs/9_power.log; exit 1; }
 
 build/$(LP_TILE)/9_power.spef: build/$(LP_TILE)/9_power.def
 	@RESULTS_DIR=$(@D) EXTRACT_NAME=9_power openroad -exit -no_init -threads 4 flow/tile/extract.tcl \
@@ -110,15 +111,24 @@ build/$(LP_TOP)/final.png: build/$(LP_TOP)/final.def flow/top/picture.tcl $(lp_t
 	  openroad -gui -exit -no_init flow/top/picture.tcl > build/$(LP_TOP)/logs/final_png.log 2>&1 \
 	  || { tail -20 build/$(LP_TOP)/logs/final_png.log; exit 1; }
 
-build/$(LP_TOP)/final_timing.txt: export TILE_VIEWS := $(LP_TILE_VIEWS)
-build/$(LP_TOP)/final_timing.txt: $(lp_tile_views)
+# The top's timing and views read the recovered tile's views. The variable is given to each
+# command, since a target's exported variables would reach the stages of release 1.0 and 1.1
+# that it depends on.
+build/$(LP_TOP)/final_timing.txt: build/$(LP_TOP)/final.odb build/$(LP_TOP)/final.spef $(lp_tile_views)
+	@echo "layout timing of $(LP_TOP)"
+	@RESULTS_DIR=$(@D) SDC_FILE=$(call layout_sdc,fjc_top) CORNER=SS TILE_VIEWS=$(LP_TILE_VIEWS) \
+	  $(LAYOUT) flow/top/timing.tcl > $(@D)/logs/final_timing.log 2>&1 || { tail -20 $(@D)/logs/final_timing.log; exit 1; }
 
 $(foreach corner,ss tt ff,build/$(LP_TOP)/10_views_$(corner).key): build/$(LP_TOP)/10_views_%.key: \
   build/$(LP_TOP)/final.odb build/$(LP_TOP)/final.spef $(lp_tile_done) FORCE
 	$(call refresh_key,$@,$< build/$(LP_TOP)/final.spef flow/top/setup.tcl flow/top/views.tcl $(call layout_sdc,fjc_top) \
 	  $(lp_tile_views))
 
-$(foreach corner,ss tt ff,build/$(LP_TOP)/10_views_$(corner).done): export TILE_VIEWS := $(LP_TILE_VIEWS)
+$(foreach corner,ss tt ff,build/$(LP_TOP)/10_views_$(corner).done): build/$(LP_TOP)/10_views_%.done: build/$(LP_TOP)/10_views_%.key
+	@echo "layout views of $(LP_TOP)"
+	@RESULTS_DIR=$(@D) SDC_FILE=$(call layout_sdc,fjc_top) CORNER=$(call uppercase,$*) TILE_VIEWS=$(LP_TILE_VIEWS) \
+	  $(LAYOUT) flow/top/views.tcl > $(@D)/logs/10_views_$*.log 2>&1 || { tail -20 $(@D)/logs/10_views_$*.log; exit 1; }
+	@touch $@
 
 build/$(LP_TOP)/final.odb build/$(LP_TOP)/final.def build/$(LP_TOP)/final.v: build/$(LP_TOP)/9_final.done ;
 
