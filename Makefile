@@ -348,7 +348,7 @@ endef
 
 # $(1) earlier release's folder, $(2) later release's folder
 define changes
-cd $(HANDOFF) && for file in $$(ls $(1)); do \
+cd $(HANDOFF) && for file in $$(ls $(1) | grep -v -x -e CHANGES.txt -e MANIFEST.sha256); do \
   if cmp -s $(1)/$$file $(2)/$$file; then echo "unchanged $$file"; else echo "changed $$file"; fi; \
 done > $(2)/CHANGES.txt
 endef
