@@ -468,7 +468,8 @@ lp-r01.
      - The stage has a leaf measure for leaves off the port registers,
        with the margins and a 50 ps clock slew bound at SS.
      - lp-r02
-     - fixed; see the run for what passed
+     - open: 15 leaves passed in the session, and the routed tile lost
+       1.0 ps of hold at FF, so the measure was not kept
    * - PR-4
      - The registers' "clock pin" share kept the outputs' switching, and
        the tree's pin share kept its own buffers' inputs.
@@ -503,7 +504,8 @@ lp-r01.
        timing against release 1.1's margins and is signed off only if it
        holds them.
      - lp-r03
-     - open: the rebuild misses the margins
+     - passed as a record: the rebuild missed setup by 9.2 ps and hold by
+       1.6 ps and was stopped before sign-off
    * - PR-8
      - The first and second attempts were one stage with one switch.
      - minor
