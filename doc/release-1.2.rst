@@ -112,7 +112,7 @@ wires beside the tile's kept port paths were routed again: the output bus's
 shortest clock-to-output falls from 498.3 to 496.7 ps at SS and from 308.1 to
 307.1 ps at FF, and the ADC bus's setup and hold move by 0.2 ps. Every
 interface keeps its budget, with the margins in the table of release 1.2's
-top (``doc/budgets_table_1.2.rst``, ``make budgets-table-lp``).
+top, which ``make budgets-table-lp`` writes.
 
 Release 1.2 also changes how every hand-off constraint file names its
 reference register (release 1.2 issue, item 8): the register nearest the
