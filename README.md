@@ -22,8 +22,12 @@ timing margin given away: a recovery stage on the routed tile of release 1.0 (ru
 RVT and 82 hold buffers out, and routes their nets again. The tile draws 16.23 mW at the
 workload against 16.81 mW, 3.5% less; the goal of 15.13 mW (10% less) is not met, and it stands
 open in `signoff/pending` after three attempts (runs lp-r01 to lp-r03). The top of release 1.2 is
-release 1.1's layout with the new tile in it. The release note is `doc/release-1.2.rst`; the
-release commit and its clean-clone run are in `runs/release-1.2.rst`.
+release 1.1's layout with the new tile in it. Release 1.2 is commit b482751, and its release note
+is `doc/release-1.2.rst`. A clean clone of b482751 ran `make release` in one piece (92 minutes on
+15 cores): SIGNOFF PASS for releases 1.0 and 1.1 with the release bars, SIGNOFF OPEN for release
+1.2's tile and top on the items below, every own script on the three tops, and `make handoff`
+with its read-back; every sign-off figure equalled the working checkout's (run record
+`runs/release-1.2.rst`). The commits after b482751 add only records and document wording.
 
 Release 1.1 sets STATUS.SAT_SEEN for table entries that saturate the delay on their own before
 the first delay word (Plumbago-FJC interface, section Registers). It is made as it would be after
@@ -74,9 +78,9 @@ paths, the macro power and the top's drop are estimates.
 | Timed endpoints (sign-off) | | | 28,062 (release 1.0: 28,066) |
 
 Release 1.2, from the whole sign-off runs of the recovered tile and of the top with it (run
-lp-r01, stage scripts of commit 1cbfd38), and from the own scripts on the same layouts. The
-flat figures of both releases come from flat timing with the reference register rounded to
-0.1 ps (commit of this README's release 1.2 figures: see `runs/release-1.2.rst`).
+lp-r01, stage scripts of commit 1cbfd38), confirmed by the clean-clone release run of b482751,
+and from the own scripts on the same layouts. The flat figures of all releases come from flat
+timing with the reference register chosen on arrivals rounded to 0.1 ps (commit 66f03b5).
 
 | Target | Goal or bar | Tile, release 1.2 | Top, release 1.2 |
 |---|---|---|---|
