@@ -59,8 +59,8 @@ paths, the macro power and the top's drop are estimates.
 | Sign-off verdict | SIGNOFF PASS | PASS | PASS |
 | Core clock at SS, setup WNS | 677.9 ps, >= 0 | +16.4 ps | +16.1 ps |
 | Hold WNS (FF) | >= 0 | +8.4 ps | +6.5 ps |
-| Flat timing, both levels (own script) | >= 0 | | setup +8.8 ps (SS), hold +6.5 ps (FF) |
-| Tightest class across a tile edge (flat) | >= 0 | | hold +22.6 ps (FF, shift), wrap registers of tile 0; setup +64.7 ps (SS), core reset broadcast |
+| Flat timing, both levels (own script) | >= 0 | | setup +8.8 ps (SS), hold +6.5 ps (FF); with the reference rule of 66f03b5, release 1.2's runs |
+| Tightest class across a tile edge (flat) | >= 0 | | hold +22.6 ps (FF, shift), wrap registers of tile 0; setup +64.7 ps (SS), core reset broadcast; as the row above |
 | Throughput (testbench) | 48 samples/cycle | 48 | 48 |
 | Latency | <= 14 cycles, equal | 13 (testbench) | 13 |
 | Static IR drop | 0.5% tile, 1.5% top | 0.39% | 1.30% (estimate: table macros' power assumed) |
