@@ -75,11 +75,15 @@ Everything else passed in both runs. The open items, in ``signoff/pending``:
 
 - the tile's power goal, and the top's, which counts each tile at the tile's
   figure;
-- the top's levels check, which takes the tile's OPEN run as open;
-- the top's frozen check and the goals that it measures: the check stops
-  because the top's layout equals its start, release 1.1's, which it is meant
-  to. The project's own check compares the top's DEF and netlist with
-  release 1.1's byte for byte and passes.
+- the top's levels check, which takes the tile's OPEN run as open.
+
+The top's configuration has no frozen table. The frozen check compares a
+changed layout with its start, and release 1.2 does not change the top's
+layout, so there is nothing for it to judge. The project's own checks
+``lp_top_frozen`` and ``lp_top_netlist`` compare the top's DEF and netlist
+with release 1.1's byte for byte and pass. (Until the release 1.3 work, the
+configuration asked for the frozen check, and three ``tool:`` rows stood in
+``signoff/pending`` for it and its goals. They were taken out with the table.)
 
 The tile's frozen check against release 1.0 passed: ports, pins, pin order,
 outline, clock tree, logic and placement unchanged but for the 82 removed

@@ -13,31 +13,9 @@ def = "build/fjc_top_lp/final.def"
 gds = "build/fjc_top_lp/final.gds"
 
 # RELEASE 1.1 LAYOUT
-# The top of release 1.1 is kept whole. The tile's abstract is unchanged, so only its layout
-# and views differ.
-[frozen]
-start = "build/fjc_top_eco/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "netlist", "placement", "base_layers"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
+# The top of release 1.1 is kept whole, and only the tile's layout and views differ. The frozen
+# check compares a changed layout with its start, so it has nothing to judge here. The own checks
+# lp_top_frozen and lp_top_netlist hold the DEF and netlist to release 1.1's.
 
 # POWER PLAN
 # Release 1.1's own cells and macros (331.60 mW less sixteen tiles at 16.811 mW) and sixteen

@@ -84,13 +84,13 @@ timing with the reference register chosen on arrivals rounded to 0.1 ps (commit 
 
 | Target | Goal or bar | Tile, release 1.2 | Top, release 1.2 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | OPEN (power goal) | OPEN (power goal, levels, frozen: see below) |
+| Sign-off verdict | SIGNOFF PASS | OPEN (power goal) | OPEN (power goal, levels: see below) |
 | Power at the sustained workload (TT) | <= 15.13 mW tile, <= 304.71 mW block | 16.23 mW (release 1.0: 16.81) | 322.3 mW (estimate; release 1.1: 331.6) |
 | Setup WNS at SS | not below release 1.1 (+16.4 / +16.1 ps) | +17.4 ps | +16.1 ps |
 | Hold WNS at FF, both modes | not below release 1.1 (+8.4 / +6.5 ps) | +8.4 ps | +6.5 ps |
 | Flat worst setup / hold (own script) | not below release 1.1 (+8.8 / +6.5 ps) | | +8.8 / +6.5 ps |
 | Tightest boundary class (flat) | not below release 1.1 | | hold +12.5 ps (table write port), +22.6 ps across a tile edge |
-| Cells resized / removed / added / moved (frozen, goals) | 9,332 / 719 / 5,946 / 0 | 4,479 / 82 / 0 / 0 | unchanged (own check) |
+| Cells resized / removed / added / moved (frozen, goals) | 9,332 / 719 / 5,946 / 0 | 4,479 / 82 / 0 / 0 | layout and netlist equal to release 1.1's (own checks) |
 | SLVT share, utilization (own scripts) | <= 28%, 68% +/- 3 | 6.1%, 66.4% | 11.6%, 64.87% |
 | Static IR drop | 0.5% tile | 0.39% | as release 1.1 |
 
@@ -113,11 +113,11 @@ so their verdict is SIGNOFF OPEN, not PASS:
 - the power goals of the tile (16.23 mW against 15.13 mW, the best of three attempts; half the
   tile is the registers' clock pins, outputs and inputs, which no physical measure reaches) and
   of the top, which counts each tile at the tile's figure;
-- the top's levels check, which takes the tile's OPEN run as open;
-- the top's frozen check and the figures that it measures, marked `tool:`: the command stops
-  with "frozen.start is the final layout itself", since release 1.2's top is release 1.1's
-  layout unchanged. The own checks `lp_top_frozen` and `lp_top_netlist` compare the DEF and the
-  netlist with release 1.1's byte for byte instead.
+- the top's levels check, which takes the tile's OPEN run as open.
+
+Release 1.2's top is release 1.1's layout unchanged, so its configuration asks for no frozen
+check, which compares a changed layout with its start. The own checks `lp_top_frozen` and
+`lp_top_netlist` hold its DEF and netlist to release 1.1's byte for byte.
 While these rows stand, `make release` runs release 1.2's levels without the release bars, which
 would fail them on the open items; releases 1.0 and 1.1 keep the bars. The own scripts on release
 1.2's top pass as on release 1.1's, and `make check-margins-lp` holds its flat timing to release
