@@ -1,4 +1,4 @@
-include = ["signoff/fjc_tile.limits.toml", "signoff/fjc_tile_shared.toml"]
+include = ["signoff/fjc_tile.limits.toml", "signoff/fjc_tile_timing.toml", "signoff/fjc_tile_shared.toml"]
 design = "designs/fjc_tile.json"
 
 [files]

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/fjc_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fjc_top_shift.sdc"]
-
 # HARDENED TILE
 [[macro]]
 name = "fjc_tile"
@@ -23,36 +14,6 @@ name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/models/fakeregfile_128x64.v"]
-
-# PORTS
-# Every port is driven by a BUFx4 and loaded by 3 fF outside the block, as at
-# the tile.
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 3.0
-
-# Shift mode keeps the functional budgets of the data ports.
-[[timing.port]]
-name = ["adc_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.270]
-
-[[timing.port]]
-name = ["dly_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.370]
-
-[[timing.port]]
-name = ["out_*"]
-modes = ["shift"]
-output_ns = [0.0, 0.305]
-
-[[timing.port]]
-name = ["apb_*"]
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
 
 # SCAN PORT BUDGETS
 # The tester shifts at 100 MHz and keeps 30 % of the shift period for its pads
