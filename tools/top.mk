@@ -14,54 +14,61 @@ top_tile_done = $(foreach corner,ss tt ff,build/fjc_tile/10_views_$(corner).done
 $(top_tile_views): $(top_tile_done) ;
 
 # TOP SYNTHESIS
-# $(1) level, $(2) its RTL files, $(3) what the files are made from. The ECO's rules use it too.
+# $(1) level, $(2) its RTL files, $(3) what the files are made from, and for a level that reads
+# other tile views than release 1.0's, $(4) those views and $(5) their markers. The ECO's and
+# the grade's rules use it too.
 define top_synthesis
-build/$(1)/1_synth.key: $(3) $$(top_tile_done) FORCE
-	$$(call refresh_key,$$@,tools/synth_top.tcl $$(call layout_sdc,fjc_top) $$(top_tile_views) $(2))
+build/$(1)/1_synth.key: $(3) $(or $(5),$$(top_tile_done)) FORCE
+	$$(call refresh_key,$$@,tools/synth_top.tcl $$(call layout_sdc,$(1)) $(or $(4),$$(top_tile_views)) $(2))
 
 build/$(1)/1_synth.v: build/$(1)/1_synth.key
 	@mkdir -p $$(@D)/logs
 	@echo "synthesis of $(1)"
 	@rm -rf $$(@D)/1_synth_stages
-	@$$(SYNTH) tools/synth_top.tcl $$(@D) $$(call layout_sdc,fjc_top) $$(TILE_VIEWS)/fjc_tile_ss.lib $(2) \
+	@$$(SYNTH) tools/synth_top.tcl $$(@D) $$(call layout_sdc,$(1)) $$(call tile_views_for,$(1))/fjc_tile_ss.lib $(2) \
 	  > $$(@D)/logs/1_synth.log 2>&1 || { tail -20 $$(@D)/logs/1_synth.log; exit 1; }
 endef
 $(eval $(call top_synthesis,fjc_top,$(top_rtl),))
 
 # TOP LAYOUT KEYS
 # These stand in for the generic keys of flow.mk, with the tile's views added.
-build/fjc_top/2_floorplan.key: build/fjc_top/1_synth.v $(top_tile_done) FORCE
-	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/floorplan.tcl $(top_tile_views))
+# $(1) level, $(2) the tile's views that it reads, $(3) their markers
+define top_layout_keys
+build/$(1)/2_floorplan.key: build/$(1)/1_synth.v $(3) FORCE
+	$$(call refresh_key,$$@,$$< flow/top/setup.tcl flow/top/floorplan.tcl $(2) $$(layout_inputs_$(1)),$$(layout_env_$(1)))
 
-build/fjc_top/3_pdn.key: build/fjc_top/2_floorplan.odb FORCE
-	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/pdn.tcl $(top_tile_views))
+build/$(1)/3_pdn.key: build/$(1)/2_floorplan.odb FORCE
+	$$(call refresh_key,$$@,$$< flow/top/setup.tcl flow/top/pdn.tcl $(2) $$(layout_inputs_$(1)),$$(layout_env_$(1)))
 
-build/fjc_top/4_scan.key: build/fjc_top/3_pdn.odb FORCE
-	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/scan.tcl $(top_tile_views))
+build/$(1)/4_scan.key: build/$(1)/3_pdn.odb FORCE
+	$$(call refresh_key,$$@,$$< flow/top/setup.tcl flow/top/scan.tcl $(2) $$(layout_inputs_$(1)),$$(layout_env_$(1)))
 
-build/fjc_top/5_place.key: build/fjc_top/4_scan.odb FORCE
-	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/place.tcl flow/common/scan_stitch.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+build/$(1)/5_place.key: build/$(1)/4_scan.odb FORCE
+	$$(call refresh_key,$$@,$$< flow/top/setup.tcl flow/top/place.tcl flow/common/scan_stitch.tcl $$(call layout_sdc,$(1)) $(2) $$(layout_inputs_$(1)),$$(layout_env_$(1)))
 
-build/fjc_top/6_cts.key: build/fjc_top/5_place.odb FORCE
-	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/cts.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+build/$(1)/6_cts.key: build/$(1)/5_place.odb FORCE
+	$$(call refresh_key,$$@,$$< flow/top/setup.tcl flow/top/cts.tcl $$(call layout_sdc,$(1)) $(2) $$(layout_inputs_$(1)),$$(layout_env_$(1)))
 
-build/fjc_top/7_global_route.key: build/fjc_top/6_cts.odb FORCE
-	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/global_route.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+build/$(1)/7_global_route.key: build/$(1)/6_cts.odb FORCE
+	$$(call refresh_key,$$@,$$< flow/top/setup.tcl flow/top/global_route.tcl $$(call layout_sdc,$(1)) $(2) $$(layout_inputs_$(1)),$$(layout_env_$(1)))
 
-build/fjc_top/8_route.key: build/fjc_top/7_global_route.odb FORCE
-	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/route.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+build/$(1)/8_route.key: build/$(1)/7_global_route.odb FORCE
+	$$(call refresh_key,$$@,$$< flow/top/setup.tcl flow/top/route.tcl $$(call layout_sdc,$(1)) $(2) $$(layout_inputs_$(1)),$$(layout_env_$(1)))
 
-build/fjc_top/9_final.key: build/fjc_top/8_route.odb FORCE
-	$(call refresh_key,$@,$< flow/top/setup.tcl flow/top/final.tcl $(call layout_sdc,fjc_top) $(top_tile_views))
+build/$(1)/9_final.key: build/$(1)/8_route.odb FORCE
+	$$(call refresh_key,$$@,$$< flow/top/setup.tcl flow/top/final.tcl $$(call layout_sdc,$(1)) $(2) $$(layout_inputs_$(1)),$$(layout_env_$(1)))
+endef
+$(eval $(call top_layout_keys,fjc_top,$(top_tile_views),$(top_tile_done)))
 
 # TOP VIEWS
 # These stand in for the generic view keys of flow.mk, for the top and its ECO. Each corner's
 # model of the top reads the tile's model of that corner, so the tile's views go into the keys.
 top_levels := fjc_top fjc_top_eco
 
+# $(1) level, $(2) the tile's views that it reads, $(3) their markers
 define top_view_keys
-$(foreach corner,ss tt ff,build/$(1)/10_views_$(corner).key): build/$(1)/10_views_%.key: build/$(1)/final.odb build/$(1)/final.spef $(top_tile_done) FORCE
-	$$(call refresh_key,$$@,$$< build/$(1)/final.spef flow/top/setup.tcl flow/top/views.tcl $$(call layout_sdc,fjc_top) $$(top_tile_views))
+$(foreach corner,ss tt ff,build/$(1)/10_views_$(corner).key): build/$(1)/10_views_%.key: build/$(1)/final.odb build/$(1)/final.spef $(or $(3),$$(top_tile_done)) FORCE
+	$$(call refresh_key,$$@,$$< build/$(1)/final.spef flow/top/setup.tcl flow/top/views.tcl $$(call layout_sdc,$(1)) $(or $(2),$$(top_tile_views)) $$(layout_inputs_$(1)),$$(layout_env_$(1)))
 endef
 $(foreach level,$(top_levels),$(eval $(call top_view_keys,$(level))))
 
