@@ -1,0 +1,100 @@
+# 1.6 GHZ GRADE
+# The block's constraints of the 1.475 GHz grade with the core period at 625 ps. The core-clock
+# port budgets keep their share of the period, as the specification's limits give them, and
+# every bound of one core period follows the period.
+# CLOCKS
+create_clock -name clk -period 625 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The table macro has a typical view only, so its own delays carry 10 %.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# TEST CONTROLS
+# Functional mode: the scan enable is held low.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the clock gates and reset synchronizers work normally.
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 3.0 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival pclk]
+
+# ADC bus
+set adc_ports [get_ports {adc_valid adc_data[*]}]
+set_input_delay {*}$core_outside -max 249 $adc_ports
+set_input_delay {*}$core_outside -min 0 $adc_ports
+
+# Delay word and strobe
+set delay_ports [get_ports {dly_valid dly_word[*] dly_sync}]
+set_input_delay {*}$core_outside -max 342 $delay_ports
+set_input_delay {*}$core_outside -min 0 $delay_ports
+
+# Output bus
+set output_ports [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$core_outside -max 282 $output_ports
+set_output_delay {*}$core_outside -min 0 $output_ports
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 5000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 5000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Scan chains
+# In this mode the tester holds the scan inputs still and does not sample the
+# scan outputs, so these ports keep only 100 ps outside the block, whatever
+# their chain's clock. Chain 12 runs through the APB registers.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 12} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 100 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 100 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$apb_outside -max 100 [get_ports {scan_in[12]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[12]}]
+set_output_delay {*}$apb_outside -max 100 [get_ports {scan_out[12]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[12]}]
+
+# RESETS
+# rst_n is asserted asynchronously. Its assertion must reach every register of
+# the core, through the synchronizer's clear or its test bypass, within one
+# core period.
+set_max_delay 625 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no hold or removal requirement against clk.
+set_false_path -hold -from [get_ports rst_n]
+# presetn is asserted asynchronously. It must reach the APB registers, and
+# apb_pready through the synchronizer's clear, within one APB period, which
+# leaves the APB master the output budget of apb_pready.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# presetn has no hold or removal requirement against pclk.
+set_false_path -hold -from [get_ports presetn]
+
+# CLOCK CROSSINGS
+# Every register path between clk and pclk ends on a two-flop synchronizer or
+# on a configuration register that a synchronized request qualifies. One core
+# period bounds the skew between the bits of a crossing word.
+set_max_delay 625 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+# The same bound for the status levels and acknowledges into the APB domain.
+set_max_delay 625 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+# The clocks are asynchronous, so a crossing has no hold requirement.
+set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]
+# The clocks are asynchronous, so a crossing has no hold requirement.
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]
