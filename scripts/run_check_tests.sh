@@ -133,5 +133,22 @@ expect budgets/late_adc 1 "FAILED: ADC bus at SS: margins -72.1 / 360.0 ps" -- \
 expect budgets/missing_view 2 -- \
     scripts/liberty_budgets.py --views $budgets/none --references $budgets/good --out /tmp/budgets_table_test.rst
 
+# FOLDED FAST ARCS
+fold=$cases/fold
+fold_out=${TMPDIR:-/tmp}/fjc_fold_$$
+mkdir -p "$fold_out"
+expect fold/folded 0 "FOLD ARCS: 2 unconditional arcs folded" -- scripts/fold_arcs.py --source $fold/fast.lib \
+    --reference $fold/slow.lib --min "$fold_out/min.lib" --max "$fold_out/max.lib"
+expect fold/folded_values 0 "hold 9.00000, 11.00000 setup 10.00000, 16.00000" -- -c "
+import re, sys
+row = lambda path: re.search(r'cell_rise .*?values \\( \\\\\n\"([^\"]*)\"', open(path).read(), re.S).group(1)
+print('hold', row(sys.argv[1]), 'setup', row(sys.argv[2]))
+" "$fold_out/min.lib" "$fold_out/max.lib"
+expect fold/nothing_to_fold 1 "FOLD ARCS: 0 unconditional arcs folded" -- scripts/fold_arcs.py --source $fold/slow.lib \
+    --reference $fold/slow.lib --min "$fold_out/min.lib" --max "$fold_out/max.lib"
+expect fold/unbalanced 2 "FOLD ARCS CANNOT RUN: unbalanced braces" -- scripts/fold_arcs.py --source $fold/broken.lib \
+    --reference $fold/slow.lib --min "$fold_out/min.lib" --max "$fold_out/max.lib"
+rm -rf "$fold_out"
+
 echo "$((total - failed)) of $total check tests as expected"
 [ "$failed" -eq 0 ]

@@ -24,10 +24,21 @@ read_lef $::env(TILE_VIEWS)/fjc_tile.lef
 # same corner. The table macro has a typical view only, which every corner reads, and it
 # comes last because it is in other units.
 set releases {SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz INVBUF 220122.lib.gz SEQ 220123.lib}
+
+# With both corners in one session the cells link to the slow library, and the timer drops the
+# fast RVT XOR2 and XNOR2 arcs that have no slow twin, which reads hold at FF up to 12 ps late.
+# The 1.6 GHz grade's stages name a folder of copies (FOLDED_LIBS) in which those arcs are folded
+# into their conditional siblings, the smaller value for hold and the larger for setup.
+set folded [expr {[info exists ::env(FOLDED_LIBS)] && [llength $corners] > 1}]
 foreach lib_corner $corners {
   set scope [expr {[llength $corners] > 1 ? [list -corner [string tolower $lib_corner]] : {}}]
   foreach vt {LVT RVT SLVT} {
     dict for {group release} $releases {
+      if {$folded && "$group $vt $lib_corner" eq "SIMPLE RVT FF"} {
+        read_liberty {*}$scope -min $::env(FOLDED_LIBS)/asap7sc7p5t_SIMPLE_RVT_FF_min.lib
+        read_liberty {*}$scope -max $::env(FOLDED_LIBS)/asap7sc7p5t_SIMPLE_RVT_FF_max.lib
+        continue
+      }
       read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_$release
     }
   }
