@@ -13,12 +13,14 @@ include tools/eq.mk
 include tools/sim.mk
 include tools/eco.mk
 include tools/lp.mk
+include tools/fast.mk
 
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
 .PHONY: readme-picture help model eco-sources bench mutants layout place early checks check-scripts eq ci signoff views \
   flat flat-eco own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table check-boundary-table-eco \
-  budgets-table check-budgets-table release checks-lp flat-lp check-margins-lp check-pin-orders-lp power-breakdown budgets-table-lp
+  budgets-table check-budgets-table release checks-lp flat-lp check-margins-lp check-pin-orders-lp power-breakdown budgets-table-lp \
+  checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs
 
 help:
 	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | release | views"
@@ -26,6 +28,7 @@ help:
 	@echo "make eco-sources | fjc_top_eco-final | flat-eco | check-boundary-table-eco | sat-flag-timing"
 	@echo "make fjc_tile_lp-final | fjc_top_lp-final | checks-lp | flat-lp | check-margins-lp | check-pin-orders-lp"
 	@echo "make power-breakdown"
+	@echo "make fjc_tile_fast-final | fjc_top_fast-final | checks-fast | flat-fast | boundary-table-fast | check-pin-orders-fast"
 
 # REFERENCE MODEL
 # The model of release 1.0 and that of release 1.1 (build/eco/model) are tested alike.
@@ -44,6 +47,8 @@ bench: eco-sources
 	signoff run signoff/fjc_top_eco.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_eco.bench
 	signoff run signoff/fjc_tile_lp.toml --only lock,design,bench,coverage --out build/signoff/fjc_tile_lp.bench
 	signoff run signoff/fjc_top_lp.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_lp.bench
+	signoff run signoff/fjc_tile_fast.toml --only lock,design,bench,coverage --out build/signoff/fjc_tile_fast.bench
+	signoff run signoff/fjc_top_fast.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_fast.bench
 
 mutants:
 	signoff run signoff/fjc_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_top.mutants
@@ -76,16 +81,70 @@ build/fjc_top/release-1.0.pass: eco/release-1.0.sha256 build/fjc_top/final.gds b
 	@sha256sum --check --strict --quiet $< || { echo "the rebuilt release 1.0 differs from the one handed off"; exit 1; }
 	@touch $@
 
+# 1.6 GHZ GRADE SETTINGS
+# The grade's stages that time both corners in one session read the fast RVT SIMPLE library
+# with its unconditional XOR2 and XNOR2 arcs folded into the conditional ones, which the slow
+# library links (plan, section 1.6 GHz grade). The copies and the settings go into every stage's
+# key.
+FOLDED_LIBS := build/libs
+FOLDED_FF_LIBS := $(foreach kind,min max,$(FOLDED_LIBS)/asap7sc7p5t_SIMPLE_RVT_FF_$(kind).lib)
+kit_nldm := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+$(FOLDED_LIBS)/asap7sc7p5t_SIMPLE_RVT_FF_min.lib: scripts/fold_arcs.py
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/fold_arcs.py --source $(kit_nldm)/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz \
+	  --reference $(kit_nldm)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz --min $@ --max $(@D)/asap7sc7p5t_SIMPLE_RVT_FF_max.lib
+
+$(FOLDED_LIBS)/asap7sc7p5t_SIMPLE_RVT_FF_max.lib: $(FOLDED_LIBS)/asap7sc7p5t_SIMPLE_RVT_FF_min.lib ;
+
+GRADE_LEVELS := fjc_tile_fast fjc_top_fast
+GRADE_STAGES := 2_floorplan 3_pdn 4_scan 5_place 6_cts 7_global_route 8_route 9_final 10_views_ss 10_views_tt 10_views_ff
+$(foreach level,$(GRADE_LEVELS),$(eval layout_env_$(level) := FOLDED_LIBS=$(FOLDED_LIBS)))
+$(foreach level,$(GRADE_LEVELS),$(eval layout_inputs_$(level) := $(FOLDED_FF_LIBS)))
+$(foreach level,$(GRADE_LEVELS),$(foreach stage,$(GRADE_STAGES),build/$(level)/$(stage).key)): $(FOLDED_FF_LIBS)
+
+# FAST-CORNER ARCS OF THE RVT XOR CELLS
+# For a final layout, the fast corner timed alone and together with the slow one, and the hold
+# through every RVT XOR2 and XNOR2 cell compared (scripts/xor_arcs.tcl). A name ending in _folded
+# reads the folded copies in the two-corner session, as the grade's stages do.
+XOR_ARCS := build/xor_arcs
+
+# $(1) level, $(2) name of the comparison, $(3) settings of the sessions, $(4) their inputs
+define xor_arcs_rules
+$(XOR_ARCS)/$(2)/summary.txt: scripts/xor_arcs.tcl build/$(1)/final.v build/$(1)/final.spef $(4)
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@echo "fast-corner XOR arcs, $(2)"
+	@for session in ff ss_ff compare; do \
+	  LEVEL_DIR=build/$(1) OUT=$$(@D) SESSION=$$$$session $(3) sta -threads 4 -no_init -exit scripts/xor_arcs.tcl \
+	    > $$(@D)/$$$$session.log 2>&1 || { grep 'XOR ARCS' $$(@D)/$$$$session.log; tail -3 $$(@D)/$$$$session.log; exit 1; }; \
+	  grep '^XOR_ARCS' $$(@D)/$$$$session.log >> $$@.new || { tail -3 $$(@D)/$$$$session.log; exit 1; }; \
+	done
+	@mv $$@.new $$@
+endef
+$(eval $(call xor_arcs_rules,fjc_tile,fjc_tile,,))
+$(eval $(call xor_arcs_rules,fjc_tile,fjc_tile_folded,FOLDED_LIBS=$(FOLDED_LIBS),$(FOLDED_FF_LIBS)))
+$(eval $(call xor_arcs_rules,fjc_tile_lp,fjc_tile_lp,,))
+$(eval $(call xor_arcs_rules,fjc_top_eco,fjc_top_eco,TILE_VIEWS=$(TILE_VIEWS),$(top_tile_views)))
+$(eval $(call xor_arcs_rules,fjc_tile_fast,fjc_tile_fast_folded,FOLDED_LIBS=$(FOLDED_LIBS),$(FOLDED_FF_LIBS)))
+$(eval $(call xor_arcs_rules,fjc_top_fast,fjc_top_fast_folded,FOLDED_LIBS=$(FOLDED_LIBS) TILE_VIEWS=$(FAST_TILE_VIEWS),$(FOLDED_FF_LIBS) $(fast_tile_views)))
+XOR_ARCS_RUNS := fjc_tile fjc_tile_folded fjc_tile_lp fjc_top_eco fjc_tile_fast_folded fjc_top_fast_folded
+
+xor-arcs: $(foreach run,$(XOR_ARCS_RUNS),$(XOR_ARCS)/$(run)/summary.txt)
+	@cat $^
+
 # LAYOUT
 # Both levels go to their final database, GDS and picture, and the ECO of the top to its own.
-layout: fjc_tile-final fjc_tile-views fjc_top-final fjc_top_eco-final fjc_tile_lp-final fjc_tile_lp-views fjc_top_lp-final
+layout: fjc_tile-final fjc_tile-views fjc_top-final fjc_top_eco-final fjc_tile_lp-final fjc_tile_lp-views fjc_top_lp-final \
+  fjc_tile_fast-final fjc_tile_fast-views fjc_top_fast-final
 place: fjc_tile-place fjc_top-place
 
-early: build/fjc_tile/5_place.def build/fjc_top/5_place.def
+early: build/fjc_tile/5_place.def build/fjc_top/5_place.def build/fjc_tile_fast/5_place.def build/fjc_top_fast/5_place.def
 	signoff run signoff/fjc_tile.toml --early build/fjc_tile/5_place.def --out build/signoff/fjc_tile.early
 	signoff run signoff/fjc_top.toml --early build/fjc_top/5_place.def --out build/signoff/fjc_top.early
+	signoff run signoff/fjc_tile_fast.toml --early build/fjc_tile_fast/5_place.def --out build/signoff/fjc_tile_fast.early
+	signoff run signoff/fjc_top_fast.toml --early build/fjc_top_fast/5_place.def --out build/signoff/fjc_top_fast.early
 
-views: fjc_tile-views fjc_top-views fjc_top_eco-views fjc_tile_lp-views fjc_top_lp-views
+views: fjc_tile-views fjc_top-views fjc_top_eco-views fjc_tile_lp-views fjc_top_lp-views fjc_tile_fast-views fjc_top_fast-views
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure: pin alignment, channels,
@@ -97,16 +156,19 @@ TOP_DEF := build/fjc_top/final.def
 ECO_DEF := build/fjc_top_eco/final.def
 LP_TILE_DEF := build/fjc_tile_lp/final.def
 LP_TOP_DEF := build/fjc_top_lp/final.def
+FAST_TILE_DEF := build/fjc_tile_fast/final.def
+FAST_TOP_DEF := build/fjc_top_fast/final.def
 TILE_LEF := build/fjc_tile/views/fjc_tile.lef
+FAST_TILE_LEF := build/fjc_tile_fast/views/fjc_tile.lef
 OWN := scripts/own_check.sh
 
-# $(1) DEF of the top, $(2) prefix of the keys
+# $(1) DEF of the top, $(2) prefix of the keys, $(3) the tile's abstract if not release 1.0's
 define top_checks
-$(OWN) $(2)_pin_alignment $(PYTHON) scripts/check_pin_alignment.py --def $(1) --lef $(TILE_LEF)
-$(OWN) $(2)_channels $(PYTHON) scripts/check_channels.py --def $(1) --lef $(TILE_LEF)
-$(OWN) $(2)_utilization $(PYTHON) scripts/check_utilization.py --level top --def $(1) --lef $(TILE_LEF)
+$(OWN) $(2)_pin_alignment $(PYTHON) scripts/check_pin_alignment.py --def $(1) --lef $(or $(3),$(TILE_LEF))
+$(OWN) $(2)_channels $(PYTHON) scripts/check_channels.py --def $(1) --lef $(or $(3),$(TILE_LEF))
+$(OWN) $(2)_utilization $(PYTHON) scripts/check_utilization.py --level top --def $(1) --lef $(or $(3),$(TILE_LEF))
 $(OWN) $(2)_slvt $(PYTHON) scripts/check_slvt.py --def $(1)
-$(OWN) $(2)_floorplan $(PYTHON) scripts/check_floorplan.py --level top --def $(1) --lef $(TILE_LEF) --chains 13
+$(OWN) $(2)_floorplan $(PYTHON) scripts/check_floorplan.py --level top --def $(1) --lef $(or $(3),$(TILE_LEF)) --chains 13
 endef
 
 check-scripts:
@@ -133,6 +195,11 @@ checks-lp: $(LP_TILE_DEF) $(LP_TOP_DEF)
 	$(OWN) lp_top_frozen cmp $(ECO_DEF) $(LP_TOP_DEF)
 	$(OWN) lp_top_netlist cmp build/fjc_top_eco/final.v build/fjc_top_lp/final.v
 
+# The 1.6 GHz grade's tile, and its top with that tile's abstract.
+checks-fast: $(FAST_TILE_DEF) $(FAST_TOP_DEF) $(FAST_TILE_LEF)
+	$(call tile_checks,$(FAST_TILE_DEF),fast_tile)
+	$(call top_checks,$(FAST_TOP_DEF),fast_top,$(FAST_TILE_LEF))
+
 # FLAT TIMING
 # Both levels' final netlists and parasitics in one timer session, for each mode and corner,
 # for the top in build/flat and for its ECO in build/flat_eco. A session takes about 10 GB,
@@ -144,18 +211,21 @@ flat_dir_fjc_top_lp := build/flat_lp
 flat_tile_fjc_top := fjc_tile
 flat_tile_fjc_top_eco := fjc_tile
 flat_tile_fjc_top_lp := fjc_tile_lp
+flat_dir_fjc_top_fast := build/flat_fast
+flat_tile_fjc_top_fast := fjc_tile_fast
+flat_sdc = constraints/$(call sdc_level,$(1))_$(2).sdc
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
 # $(1) top level
 define flat_rules
-flat_inputs_$(1) := scripts/flat_timing.tcl constraints/fjc_top_func.sdc constraints/fjc_top_shift.sdc \
+flat_inputs_$(1) := scripts/flat_timing.tcl $(call flat_sdc,$(1),func) $(call flat_sdc,$(1),shift) \
   build/$(flat_tile_$(1))/final.v build/$(flat_tile_$(1))/final.spef build/$(1)/final.v build/$(1)/final.spef
 
 $(flat_dir_$(1))/%/pass: $$(flat_inputs_$(1))
 	@mkdir -p $$(@D) && rm -f $$@
 	@echo "flat timing of $(1), $$*"
 	@MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(call uppercase,$$(word 2,$$(subst _, ,$$*))) \
-	  TOP_DIR=build/$(1) TILE_DIR=build/$(flat_tile_$(1)) FLAT_DIR=$(flat_dir_$(1)) \
+	  TOP_DIR=build/$(1) TILE_DIR=build/$(flat_tile_$(1)) FLAT_DIR=$(flat_dir_$(1)) SDC_PREFIX=$(call sdc_level,$(1)) \
 	  sta -threads 4 -no_init -exit scripts/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
 	  || { grep -E '^(FAILED|FLAT TIMING)' $$(@D)/flat_timing.log; tail -5 $$(@D)/flat_timing.log; exit 1; }
 	@grep -q '^FLAT TIMING .*: PASS$$$$' $$(@D)/flat_timing.log || { tail -5 $$(@D)/flat_timing.log; exit 1; }
@@ -163,11 +233,12 @@ $(flat_dir_$(1))/%/pass: $$(flat_inputs_$(1))
 
 .NOTINTERMEDIATE: $(flat_dir_$(1))/%/pass
 endef
-$(foreach level,fjc_top fjc_top_eco fjc_top_lp,$(eval $(call flat_rules,$(level))))
+$(foreach level,fjc_top fjc_top_eco fjc_top_lp fjc_top_fast,$(eval $(call flat_rules,$(level))))
 
 flat: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top)/$(run)/pass)
 flat-eco: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_eco)/$(run)/pass)
 flat-lp: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_lp)/$(run)/pass)
+flat-fast: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_fast)/$(run)/pass)
 
 # BOUNDARY TABLE
 # The table of timing across the tile boundaries, class by class, is written from the four flat
@@ -186,6 +257,16 @@ check-boundary-table-eco: flat-eco
 	$(call boundary_table,$(flat_dir_fjc_top_eco)) --out $(flat_dir_fjc_top_eco)/boundary_table.rst
 	diff -u runs/boundary_table.rst $(flat_dir_fjc_top_eco)/boundary_table.rst
 
+# The 1.6 GHz grade has a table of its own, committed beside the first.
+BOUNDARY_TABLE_FAST := runs/boundary_table_fast.rst
+
+boundary-table-fast: flat-fast
+	$(call boundary_table,$(flat_dir_fjc_top_fast),$(FAST_TILE_DEF:.def=.v)) --out $(BOUNDARY_TABLE_FAST)
+
+check-boundary-table-fast: flat-fast
+	$(call boundary_table,$(flat_dir_fjc_top_fast),$(FAST_TILE_DEF:.def=.v)) --out $(flat_dir_fjc_top_fast)/boundary_table.rst
+	diff -u $(BOUNDARY_TABLE_FAST) $(flat_dir_fjc_top_fast)/boundary_table.rst
+
 # Release 1.2 keeps every cell on the tile's port paths, but rerouting moves some of their wires
 # by a few tenths of a picosecond. Its flat timing is held to release 1.1's instead: the worst
 # setup and hold of every run, and the tightest class of the committed table, must not fall.
@@ -199,7 +280,7 @@ check-margins-lp: flat-lp flat-eco
 # it again under build and compares. The ECO keeps the top's pins, so its layout is held to
 # the top's committed order.
 PIN_ORDERS := doc/pins
-pin_order = $(PYTHON) scripts/pin_order.py --def build/$(1)/final.def$(if $(filter fjc_top%,$(1)), --lef $(TILE_LEF))
+pin_order = $(PYTHON) scripts/pin_order.py --def build/$(1)/final.def$(if $(filter fjc_top%,$(1)), --lef $(or $(2),$(TILE_LEF)))
 
 pin-orders: $(TILE_DEF) $(TOP_DEF) $(TILE_LEF)
 	mkdir -p $(PIN_ORDERS)
@@ -218,25 +299,36 @@ check-pin-orders-lp: $(LP_TILE_DEF) $(LP_TOP_DEF) $(TILE_LEF)
 	$(call pin_order,fjc_tile_lp) --out build/pin_orders/fjc_tile_lp_pins.csv --check $(PIN_ORDERS)/fjc_tile_pins.csv
 	$(call pin_order,fjc_top_lp) --out build/pin_orders/fjc_top_lp_pins.csv --check $(PIN_ORDERS)/fjc_top_pins.csv
 
+# The 1.6 GHz grade keeps the pins of release 1.0 at both levels.
+check-pin-orders-fast: $(FAST_TILE_DEF) $(FAST_TOP_DEF) $(FAST_TILE_LEF)
+	mkdir -p build/pin_orders
+	$(call pin_order,fjc_tile_fast) --out build/pin_orders/fjc_tile_fast_pins.csv --check $(PIN_ORDERS)/fjc_tile_pins.csv
+	$(call pin_order,fjc_top_fast,$(FAST_TILE_LEF)) --out build/pin_orders/fjc_top_fast_pins.csv --check $(PIN_ORDERS)/fjc_top_pins.csv
+
 # EQUIVALENCE OF THE LAST NETLIST OF EACH LEVEL
-eq: fjc_tile-eq-final fjc_top-eq-final fjc_top_eco-eq-final fjc_tile_lp-eq-final fjc_top_lp-eq-final
+eq: fjc_tile-eq-final fjc_top-eq-final fjc_top_eco-eq-final fjc_tile_lp-eq-final fjc_top_lp-eq-final \
+  fjc_tile_fast-eq-final fjc_top_fast-eq-final
 
 # CONTINUOUS INTEGRATION
-ci: model check-scripts bench mutants layout early checks checks-lp check-pin-orders check-pin-orders-lp eq
+ci: model check-scripts bench mutants layout early checks checks-lp checks-fast check-pin-orders check-pin-orders-lp \
+  check-pin-orders-fast eq
 	@echo "ci: all steps passed"
 
 # WHOLE SIGN-OFF
-# The command judges the tile, the top of release 1.0, its ECO (release 1.1), and release 1.2's
-# tile and top. The project's own scripts cover the rest on each top alike: the floorplan checks, flat timing
+# The command judges the tile, the top of release 1.0, its ECO (release 1.1), release 1.2's
+# tile and top, and the 1.6 GHz grade's tile and top. The project's own scripts cover the rest on each top alike: the floorplan checks, flat timing
 # and the boundary table, scan shift and four-state reset simulation on the final netlists,
 # equivalence and the pin orders. Every step runs, and the target fails at the end if any
 # of them failed.
 own: checks flat check-boundary-table flat-eco check-boundary-table-eco fjc_tile-scan-sim fjc_top-scan-sim \
   fjc_top_eco-scan-sim reset-x-rtl reset-x-final reset-x-rtl-eco reset-x-final-eco eq check-pin-orders \
-  checks-lp flat-lp check-margins-lp fjc_tile_lp-scan-sim fjc_top_lp-scan-sim reset-x-final-lp check-pin-orders-lp
+  checks-lp flat-lp check-margins-lp fjc_tile_lp-scan-sim fjc_top_lp-scan-sim reset-x-final-lp check-pin-orders-lp \
+  checks-fast flat-fast check-boundary-table-fast fjc_tile_fast-scan-sim fjc_top_fast-scan-sim reset-x-final-fast \
+  check-pin-orders-fast
 
-# Release 1.2's levels take the command's extra flags, --release among them, only while
-# signoff/pending holds no row of theirs. An open row leaves such a level OPEN, not passed.
+# The levels of release 1.2 and of the 1.6 GHz grade take the command's extra flags, --release
+# among them, only while signoff/pending holds no row of theirs. An open row leaves such a level
+# OPEN, not passed.
 lp_flags = $(if $(shell grep -s '^$(1):' signoff/pending),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
 
 signoff: layout views eco-sources fjc_top_eco-synth
@@ -246,9 +338,11 @@ signoff: layout views eco-sources fjc_top_eco-synth
 	signoff run signoff/fjc_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fjc_tile_lp.toml -j $(SIGNOFF_CORES) $(call lp_flags,fjc_tile_lp) || status=1; \
 	signoff run signoff/fjc_top_lp.toml -j $(SIGNOFF_CORES) $(call lp_flags,fjc_top_lp) || status=1; \
+	signoff run signoff/fjc_tile_fast.toml -j $(SIGNOFF_CORES) $(call lp_flags,fjc_tile_fast) || status=1; \
+	signoff run signoff/fjc_top_fast.toml -j $(SIGNOFF_CORES) $(call lp_flags,fjc_top_fast) || status=1; \
 	$(MAKE) -k own -j 2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: releases 1.0, 1.1 and 1.2 and the own checks ran; see each verdict above"
+	echo "signoff: releases 1.0, 1.1, 1.2 and 1.3 and the own checks ran; see each verdict above"
 
 # POWER BREAKDOWN
 # The tile's power at the workload by class, from the layout, typical parasitics and activity

@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
 # Feeds the read-back of the hand-off constraints three faulty copies of the tile's functional
 # SDC at SS, and wants each to fail (exit 1): a port name that finds nothing, a lost input
-# budget, and a setup uncertainty 5 ps off. The good copy must pass. Runs after make handoff-sdc.
+# budget, and a setup uncertainty 5 ps off. The good copy must pass. The writing step gets two
+# faulty copies of the tile's functional constraints, whose budgets the reference-pin
+# replacement cannot resolve, and must fail on each with its own message. Runs after make
+# handoff-sdc.
 set -u
 cd "$(dirname "$0")/.."
 good=build/handoff_sdc/fjc_tile_func_ss.sdc
@@ -36,4 +39,50 @@ run good 0 's/^$//'
 run port_not_found 1 '0,/get_ports {adc_data\[0\]}/s/get_ports {adc_data\[0\]}/get_ports {adc_dta[0]}/'
 run input_budget_lost 1 '/-max -add_delay .*get_ports {adc_data\[3\]}/d; /-min -add_delay .*get_ports {adc_data\[3\]}/d'
 run uncertainty_5ps_off 1 's/^set_clock_uncertainty -setup 20.0000 clk/set_clock_uncertainty -setup 25.0000 clk/'
+
+# WRITING STEP
+# The script reads the constraints from the tree it sits in, so each case gets a scratch tree:
+# a link to the script, a faulty copy of the constraints and a link to the tile's build folder.
+write_case() {
+  local name=$1 message=$2 root=$work/$1/root
+  rm -rf $work/$name && mkdir -p $root/scripts $root/constraints $root/build
+  ln -s "$PWD/scripts/handoff_sdc.tcl" $root/scripts/
+  ln -s "$PWD/build/fjc_tile" $root/build/fjc_tile
+  cat > $root/constraints/fjc_tile_func.sdc
+  if cmp -s constraints/fjc_tile_func.sdc $root/constraints/fjc_tile_func.sdc; then
+    echo "FAILED  $name: the fault was not made"; failed=1; return
+  fi
+  LEVEL=fjc_tile MODE=func CORNER=SS STEP=write OUT=$work/$name \
+    sta -threads 2 -no_init -exit $root/scripts/handoff_sdc.tcl > $work/$name/write.log 2>&1
+  local status=$?
+  local missing=()
+  [ $status -eq 1 ] || missing+=("exit 1")
+  grep -qE "^FAILED: $message" $work/$name/write.log || missing+=("the message '$message'")
+  grep -qx "HANDOFF SDC fjc_tile_func_ss write: FAIL" $work/$name/write.log || missing+=("the FAIL line")
+  ! grep -q "^HANDOFF SDC fjc_tile_func_ss write: PASS$" $work/$name/write.log || missing+=("no PASS line")
+  [ -z "$(find $work/$name -name '*.pass')" ] || missing+=("no .pass file")
+  if [ ${#missing[@]} -eq 0 ]; then
+    printf 'ok      %-28s exit %d, %s\n' $name $status "$(grep -m1 -oE "^FAILED: $message" $work/$name/write.log | cut -c1-90)"
+  else
+    local wanted
+    wanted=$(printf '%s, ' "${missing[@]}")
+    printf 'FAILED  %-28s exit %d, wanted: %s\n' $name $status "${wanted%, }"
+    grep -E '^(FAILED|HANDOFF|Error)' $work/$name/write.log | cut -c1-200 | head -5
+    failed=1
+  fi
+}
+
+# A budget whose clock reaches no register, so that no register is chosen for it.
+write_case no_register_for_clock 'a budget of strap counts from .*, and no register was chosen for strap$' < <(
+  cat constraints/fjc_tile_func.sdc
+  echo 'create_clock -name strap -period 677.9 [get_ports {tile_index[0]}]'
+  echo 'set_input_delay -clock strap -reference_pin [dict get $outside -reference_pin] -max 100 [get_ports {ft_in[0]}]'
+)
+
+# The ADC budgets keep the reference pin and lose their clock.
+write_case reference_pin_without_clock 'a reference pin without a clock: set_input_delay .* \[get_ports \{adc_data\[0\]\}\]$' < <(
+  sed -e 's/^set_input_delay {\*}\$outside \(-m[ai][xn] [0-9]* \[get_ports {adc_data\[\*\]}\]\)$/set_input_delay -reference_pin [dict get $outside -reference_pin] \1/' \
+    constraints/fjc_tile_func.sdc
+)
+
 exit $failed
