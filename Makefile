@@ -20,7 +20,7 @@ include tools/fast.mk
 .PHONY: readme-picture help model eco-sources bench mutants layout place early checks check-scripts eq ci signoff views \
   flat flat-eco own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table check-boundary-table-eco \
   budgets-table check-budgets-table release checks-lp flat-lp check-margins-lp check-pin-orders-lp power-breakdown budgets-table-lp \
-  checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs
+  checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs grade-timing
 
 help:
 	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | release | views"
@@ -80,6 +80,50 @@ build/fjc_top/release-1.0.pass: eco/release-1.0.sha256 build/fjc_top/final.gds b
   build/fjc_tile/final.gds build/fjc_tile/final.v build/fjc_top/10_views_ss.done build/fjc_tile/10_views_ss.done
 	@sha256sum --check --strict --quiet $< || { echo "the rebuilt release 1.0 differs from the one handed off"; exit 1; }
 	@touch $@
+
+# 1.6 GHZ GRADE TIMING
+# Release 1.1's layouts (the tile of release 1.0 in the ECO top) timed at the 625 ps core period,
+# stage by stage, against the same layouts at 677.9 ps. The flat sessions run with the grade's
+# constraints (fjc_top_fast_*) under build/grade_timing/flat and with the 1.475 GHz set under
+# build/grade_timing/flat_1475, and the tile alone with fjc_tile_fast_func. Failing slack is
+# the measurement here, so a session that ends in FAIL counts, and one that cannot run does not.
+GRADE_DIR := build/grade_timing
+GRADE_TILE := build/fjc_tile
+GRADE_TOP := build/fjc_top_eco
+GRADE_LAYOUT := $(GRADE_TILE)/final.v $(GRADE_TILE)/final.spef $(GRADE_TOP)/final.v $(GRADE_TOP)/final.spef
+GRADE_RUNS := $(foreach run,func_ss func_ff shift_ss shift_ff,$(GRADE_DIR)/flat/$(run)/done \
+  $(GRADE_DIR)/flat_1475/$(run)/done)
+
+# $(1) folder under GRADE_DIR, $(2) constraint prefix
+define grade_flat_rules
+$(GRADE_DIR)/$(1)/%/done: scripts/flat_timing.tcl constraints/$(2)_func.sdc constraints/$(2)_shift.sdc
+	@mkdir -p $$(@D) && rm -f $$@
+	@echo "flat timing of release 1.1 with $(2), $$*"
+	@MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(call uppercase,$$(word 2,$$(subst _, ,$$*))) \
+	  TOP_DIR=$(GRADE_TOP) TILE_DIR=$(GRADE_TILE) FLAT_DIR=$(GRADE_DIR)/$(1) SDC_PREFIX=$(2) REGISTER_BANKS=1 \
+	  sta -threads 4 -no_init -exit scripts/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1; \
+	  status=$$$$?; grep -E '^(FLAT TIMING|REGISTER BANKS)' $$(@D)/flat_timing.log; \
+	  if [ $$$$status -gt 1 ] || ! grep -q '^REGISTER BANKS ' $$(@D)/flat_timing.log; then tail -5 $$(@D)/flat_timing.log; exit 1; fi
+	@touch $$@
+endef
+$(eval $(call grade_flat_rules,flat,fjc_top_fast))
+$(eval $(call grade_flat_rules,flat_1475,fjc_top))
+.NOTINTERMEDIATE: $(GRADE_RUNS)
+
+$(GRADE_DIR)/tile/done: scripts/tile_port_timing.tcl constraints/fjc_tile_fast_func.sdc
+	@mkdir -p $(@D) && rm -f $@
+	@echo "port timing of the tile alone at 625 ps"
+	@TILE_DIR=$(GRADE_TILE) SDC=constraints/fjc_tile_fast_func.sdc REPORTS=$(@D) \
+	  sta -threads 4 -no_init -exit scripts/tile_port_timing.tcl > $(@D)/tile_port_timing.log 2>&1 \
+	  || { tail -5 $(@D)/tile_port_timing.log; exit 1; }
+	@touch $@
+
+grade-timing: $(GRADE_DIR)/tile/done $(GRADE_RUNS)
+	$(PYTHON) scripts/grade_timing.py --flat $(GRADE_DIR)/flat --reference $(GRADE_DIR)/flat_1475 \
+	  --tile $(GRADE_DIR)/tile --out $(GRADE_DIR)/grade_timing_625.rst
+	cp $(GRADE_DIR)/grade_timing_625.rst runs/grade_timing_625.rst
+
+
 
 # 1.6 GHZ GRADE SETTINGS
 # The grade's stages that time both corners in one session read the fast RVT SIMPLE library
@@ -368,6 +412,9 @@ release:
 # keep the top's names in build/handoff/fjc_top_eco. Release 1.2 is build/handoff/fjc_tile_lp
 # and fjc_top_lp, under the levels' own names. Beside each later release, CHANGES.txt says which
 # files differ from the release before, and the hand-off fails if an abstract or pin order does.
+# The 1.6 GHz grade (release 1.3) is build/handoff/fjc_tile_fast and fjc_top_fast. Its CHANGES.txt
+# compares with release 1.0, and the hand-off fails if the top's abstract or either level's pin
+# order differs from release 1.0's.
 #
 # The stand-alone constraints are written for each level, mode and corner from the project's
 # constraints on the final layout, with every port budget resolved to its reference pin, and
@@ -376,7 +423,7 @@ release:
 # worst slack more than 1 ps from the layout's own timing of that corner and mode.
 HANDOFF := build/handoff
 HANDOFF_SDC := build/handoff_sdc
-HANDOFF_LEVELS := fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp
+HANDOFF_LEVELS := fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp fjc_tile_fast fjc_top_fast
 HANDOFF_CASES := func_ss func_ff shift_ss shift_ff
 HANDOFF_SETS := $(foreach level,$(HANDOFF_LEVELS),$(foreach case,$(HANDOFF_CASES),$(level)_$(case)))
 handoff_inputs = build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef \
@@ -386,9 +433,9 @@ handoff_mode = $(word 1,$(subst _, ,$(patsubst $(call handoff_level,$(1))_%,%,$(
 handoff_corner = $(lastword $(subst _, ,$(1)))
 
 $(HANDOFF_SDC)/%.pass: scripts/handoff_sdc.tcl \
-  constraints/$$(call base_level,$$(call handoff_level,$$*))_$$(call handoff_mode,$$*).sdc \
+  constraints/$$(call sdc_level,$$(call handoff_level,$$*))_$$(call handoff_mode,$$*).sdc \
   build/$$(call handoff_level,$$*)/final.v build/$$(call handoff_level,$$*)/final.spef \
-  $$(foreach tile,fjc_tile fjc_tile_lp,build/$$(tile)/10_views_ss.done build/$$(tile)/10_views_ff.done)
+  $$(foreach tile,fjc_tile fjc_tile_lp fjc_tile_fast,build/$$(tile)/10_views_ss.done build/$$(tile)/10_views_ff.done)
 	@mkdir -p $(@D) && rm -f $@
 	@echo "hand-off constraints, $*"
 	@for step in write check; do \
@@ -414,13 +461,16 @@ liberty_budgets = $(PYTHON) scripts/liberty_budgets.py --views build/$(1)/views 
 budgets-table: $(call budgets_inputs,fjc_top)
 	$(call liberty_budgets,fjc_top) --out $(BUDGETS_TABLE)
 
-check-budgets-table: $(call budgets_inputs,fjc_top) $(call budgets_inputs,fjc_top_eco) $(call budgets_inputs,fjc_top_lp)
+check-budgets-table: $(call budgets_inputs,fjc_top) $(call budgets_inputs,fjc_top_eco) $(call budgets_inputs,fjc_top_lp) \
+  $(call budgets_inputs,fjc_top_fast)
 	$(call liberty_budgets,fjc_top) --out $(HANDOFF_SDC)/budgets_table.rst
 	diff -u $(BUDGETS_TABLE) $(HANDOFF_SDC)/budgets_table.rst
 	$(call liberty_budgets,fjc_top_eco) --out $(HANDOFF_SDC)/budgets_table_eco.rst
 	diff -u $(BUDGETS_TABLE) $(HANDOFF_SDC)/budgets_table_eco.rst
 	$(call liberty_budgets,fjc_top_lp) --out $(HANDOFF_SDC)/budgets_table_lp.rst
 	diff -u $(BUDGETS_TABLE_LP) $(HANDOFF_SDC)/budgets_table_lp.rst
+	$(call liberty_budgets,fjc_top_fast) --grade 1.6 --out $(HANDOFF_SDC)/budgets_table_fast.rst
+	diff -u $(BUDGETS_TABLE_FAST) $(HANDOFF_SDC)/budgets_table_fast.rst
 
 # Release 1.2's tile moves some of the top's arcs by a picosecond or two (wires beside the kept
 # port paths were routed again), so its top has a committed table of its own.
@@ -428,6 +478,12 @@ BUDGETS_TABLE_LP := doc/budgets_table_1.2.rst
 
 budgets-table-lp: $(call budgets_inputs,fjc_top_lp)
 	$(call liberty_budgets,fjc_top_lp) --out $(BUDGETS_TABLE_LP)
+
+# The 1.6 GHz grade's top against the grade's budgets.
+BUDGETS_TABLE_FAST := doc/budgets_table_1.3.rst
+
+budgets-table-fast: $(call budgets_inputs,fjc_top_fast)
+	$(call liberty_budgets,fjc_top_fast) --grade 1.6 --out $(BUDGETS_TABLE_FAST)
 
 # $(1) level, $(2) the design's name
 define collect_handoff
@@ -447,19 +503,25 @@ cd $(HANDOFF) && for file in $$(ls $(1) | grep -v -x -e CHANGES.txt -e MANIFEST.
 done > $(2)/CHANGES.txt
 endef
 
-handoff: check-pin-orders check-pin-orders-lp handoff-sdc check-budgets-table \
+handoff: check-pin-orders check-pin-orders-lp check-pin-orders-fast handoff-sdc check-budgets-table \
   $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level)))
 	$(call collect_handoff,fjc_tile,fjc_tile)
 	$(call collect_handoff,fjc_top,fjc_top)
 	$(call collect_handoff,fjc_top_eco,fjc_top)
 	$(call collect_handoff,fjc_tile_lp,fjc_tile)
 	$(call collect_handoff,fjc_top_lp,fjc_top)
+	$(call collect_handoff,fjc_tile_fast,fjc_tile)
+	$(call collect_handoff,fjc_top_fast,fjc_top)
 	$(call changes,fjc_top,fjc_top_eco)
 	$(call changes,fjc_tile,fjc_tile_lp)
 	$(call changes,fjc_top_eco,fjc_top_lp)
+	$(call changes,fjc_tile,fjc_tile_fast)
+	$(call changes,fjc_top,fjc_top_fast)
 	cd $(HANDOFF) && cmp fjc_top/fjc_top.lef fjc_top_eco/fjc_top.lef && cmp fjc_top/fjc_top_pins.csv fjc_top_eco/fjc_top_pins.csv
 	cd $(HANDOFF) && cmp fjc_tile/fjc_tile.lef fjc_tile_lp/fjc_tile.lef && cmp fjc_tile/fjc_tile_pins.csv fjc_tile_lp/fjc_tile_pins.csv
 	cd $(HANDOFF) && cmp fjc_top_eco/fjc_top.lef fjc_top_lp/fjc_top.lef && cmp fjc_top_eco/fjc_top_pins.csv fjc_top_lp/fjc_top_pins.csv
+	cd $(HANDOFF) && cmp fjc_top/fjc_top.lef fjc_top_fast/fjc_top.lef && cmp fjc_top/fjc_top_pins.csv fjc_top_fast/fjc_top_pins.csv
+	cd $(HANDOFF) && cmp fjc_tile/fjc_tile_pins.csv fjc_tile_fast/fjc_tile_pins.csv
 	for level in $(HANDOFF_LEVELS); do (cd $(HANDOFF)/$$level && sha256sum * > MANIFEST.sha256) || exit 1; done
 
 # README PICTURE

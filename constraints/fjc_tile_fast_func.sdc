@@ -55,7 +55,7 @@ set_max_delay 625 -ignore_clock_latency -from [get_ports {tile_index[*]}]
 set_false_path -hold -from [get_ports {tile_index[*]}]
 
 # Scan chain
-set_input_delay {*}$outside -max 433 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 424 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 184 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 193 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

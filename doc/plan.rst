@@ -1320,3 +1320,286 @@ or falls with the tile's.
 Release 1.0 and 1.1 stay as they were: their scripts are unchanged, make
 still rebuilds them, and the release 1.0 checksum check runs before the
 recovery starts.
+
+1.6 GHz grade
+=============
+
+The next grade of the block runs the core clock at 1.6 GHz: 625 ps, 48
+samples a cycle, 76.8 GS/s. Function, outline, pins and pin order stay those
+of release 1.1, so the grade drops into the same floorplan. The
+specification's limits of the grade keep the uncertainty (20 ps setup, 8 ps
+hold), the APB and shift clocks at 100 MHz, the cell ceilings, the drop
+limits, the layers and the die areas, and scale the core-clock port budgets
+with the period: ADC bus 249 ps, delay word and strobe 342 ps, output bus
+282 ps. Both levels are laid out again from synthesis at 625 ps, by the same
+stage scripts with the grade's constraints and settings, in build folders of
+their own (``fjc_tile_fast``, ``fjc_top_fast``).
+
+Release 1.1 at 625 ps
+---------------------
+
+``make grade-timing`` times release 1.1 (the tile of release 1.0 in the ECO
+top) flat with the grade's constraints and, beside it, with those of
+1.475 GHz, on the same netlists and parasitics. The tables are in
+``runs/grade_timing_625.rst``. Setup at SS in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 12 12 32
+
+   * - Stage
+     - 625 ps
+     - 677.9 ps
+     - Failing endpoints
+     - Worst path cells, wire
+     - Worst path's thresholds (SLVT/LVT/RVT)
+   * - E (tile)
+     - -33.0
+     - 19.9
+     - 800
+     - 579.6, 2.3
+     - 33/60/7%
+   * - F (tile)
+     - -36.5
+     - 16.4
+     - 576
+     - 585.2, 2.2
+     - 42/58/0%
+   * - G1 (tile)
+     - -24.5
+     - 28.4
+     - 608
+     - 585.8, 3.5
+     - 8/8/83%
+   * - G2 (tile)
+     - -14.0
+     - 38.9
+     - 80
+     - 579.2, 1.7
+     - 18/82/0%
+   * - H1 (tile)
+     - -24.3
+     - 28.6
+     - 528
+     - 564.6, 7.0
+     - 22/0/78%
+   * - H2 (tile)
+     - -32.7
+     - 20.2
+     - 192
+     - 595.1, 2.2
+     - 67/33/0%
+   * - I1 (tile)
+     - -21.0
+     - 31.9
+     - 384
+     - 562.6, 4.2
+     - 20/0/80%
+   * - I2 (tile)
+     - -29.0
+     - 23.9
+     - 176
+     - 587.0, 1.6
+     - 28/72/0%
+   * - Delay word capture (top)
+     - -16.1
+     - 8.8
+     - 46
+     - 192.9, 4.9
+     - 17/17/67%
+   * - Formation (top)
+     - 1.7
+     - 54.6
+     - 0
+     - 570.9, 4.0
+     - 63/26/11%
+
+Every other stage passes: the tile's A to D and J by 11.8 ps or more (B and
+D through the core reset broadcast), the top's pointer and table read by
+73 ps or more. Hold does not move with the period. The worst hold is 6.5 ps
+at FF, in the APB registers, as at 677.9 ps.
+
+The failing tile paths are logic, not wire: 2 to 7 ps of wire on each, and
+560 to 595 ps of cells, launching register included, against 625 ps less
+20 ps of uncertainty and 30 ps of setup. Half of them (E, F, G2, H2, I2, the
+adders and constant multiplies) are already mostly LVT and SLVT at a depth
+of 14 to 20, so a threshold swap alone does not give 15 to 37 ps. The other
+half (G1, H1, I1, the partial products) are 80% RVT at a depth of 8 to 11
+and close by threshold and size. Every stage of a Horner step fails, so
+moving the cut inside a step gains nothing, and the spare stage of latency
+could split only one step. Every boundary class passes: setup is 52.9 ps
+less than at 677.9 ps, and the tightest are the core reset broadcast
+(11.8 ps), tile 0's wrap registers (39.0 ps) and the ADC feedthrough
+(42.2 ps). The delay word capture at the top is a port path: 342 ps outside
+and 193 ps of logic in six levels, with its registers clocked about 64 ps
+before the mean arrival that the budget counts from.
+
+Measures
+--------
+
+- Synthesis at 625 ps, for both levels. It chooses the adder structures and
+  thresholds for the new period, which is the only measure that reaches the
+  stages already in LVT and SLVT. Synthesis reads all three thresholds.
+- Setup repair after the tree and at global route, as in every stage of the
+  flow, with the SLVT share held under the 28% cap by ``check_slvt.py``.
+- Sizing and threshold on the partial products (G1, H1, I1) come from the
+  same repair.
+- Port registers: the delay word capture registers already stand at the west
+  edge. If synthesis and repair leave it short, the capture registers take
+  a later clock from a buffer on their own leaf, as a setting of the grade,
+  and the formation stage behind them is judged with it.
+- The tree keeps its settings. A shorter tile tree would save about 5% of the
+  insertion that it loses, a few picoseconds on every path.
+
+Expected at the grade's sign-off (estimates from release 1.1 and the
+measured shortfall, not from a run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Tile
+     - Top
+   * - SLVT share (cap 28%)
+     - 10 to 18% (6.2% now)
+     - 13 to 18% (11.6% now)
+   * - Power at the workload, TT
+     - about 19 mW (16.81 x 677.9 / 625 = 18.2, plus the faster cells)
+     - about 365 mW (estimate, the macros' typical view)
+   * - Static drop (limit 0.5% tile, 1.5% top)
+     - about 0.43% (0.39% now)
+     - about 1.43% (1.30% now)
+   * - Utilization at the same outline (68% and 62%, +/- 3)
+     - 69 to 71% (67.7% now)
+     - about 65% (64.87% now)
+
+Two of these are close to a limit. The top's drop follows its power, and
+1.43% leaves 0.07 points: if the grade's run reads more than 1.5%, the top's
+grid is the measure (straps on M7 and above, where no tile pin lies). The
+tile's utilization grows with the faster adders: if it passes 71%, the
+repair's sizing is the first to give back, and thresholds take its place.
+
+Tile budgets at 625 ps
+----------------------
+
+The tile's port budgets are derived again from the tile timed alone at
+625 ps on release 1.1's layout (``make grade-timing``, table Tile ports),
+where "need" is the part of the period that the tile's own path takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Port
+     - 677.9 ps
+     - 625 ps
+     - Slack on release 1.1
+     - Reason
+   * - ``xw_in`` ... ``dly_in``
+     - in 270
+     - in 249
+     - 65.8
+     - the pair's split kept in proportion
+   * - ``xw_out`` ... ``dly_out``
+     - out 400
+     - out 368
+     - 53.5
+     - 249 + 368 = 625 - 20 + 12
+   * - ``adc_data``
+     - in 415
+     - in 394
+     - 10.4
+     - 249 + 40 + 100 + 5
+   * - ``out_data``, ``out_valid``
+     - out 450
+     - out 427
+     - 33.1
+     - 282 + 40 + 100 + 5
+   * - ``rst_n``, ``blk_valid``, ``scan_en``, ``test_mode``
+     - in 400
+     - in 369
+     - 30.2
+     - kept in proportion
+   * - ``scan_in``
+     - in 470
+     - in 424
+     - 18.5
+     - the lockup latch reaches the pin about 413 ps after the mean
+   * - ``scan_out``
+     - out 200
+     - out 193
+     - 18.8
+     - 424 + 193 = 617
+   * - ``tile_index``
+     - at most 677.9
+     - at most 625
+     - 83.5
+     - one period
+   * - ``ft_in`` to ``ft_out``
+     - at most 100
+     - at most 100
+     - 38.7
+     - unchanged
+
+Kept in proportion, the scan pair would have been 433 in and 184 out, which
+left release 1.1's tile 9.5 ps on the input. The split above evens the two.
+
+Hold at the fast corner
+-----------------------
+
+The stages that repair hold time both corners in one session. There the
+cells link to the slow library, and the timer drops the fast RVT library's
+unconditional XOR2 and XNOR2 arcs, which have no slow twin, so hold at FF
+reads late through those cells. ``make xor-arcs`` compares the fast corner
+timed alone with both corners together, through every RVT XOR2 and XNOR2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 32
+
+   * - Layout
+     - Cells
+     - Worst arc, late by
+     - Endpoints that differ through them
+     - Worst endpoint, late by
+   * - Release 1.0 tile
+     - 204
+     - 11.7 ps
+     - 29
+     - 8.7 ps (hold 35.7 ps alone)
+   * - Release 1.2 tile
+     - 213
+     - 11.5 ps
+     - 120
+     - 7.7 ps (26.6 ps alone, 28.6 together)
+   * - Release 1.1 top
+     - 32
+     - 10.3 ps
+     - 9
+     - 1.3 ps (49.3 ps alone)
+
+No recorded figure moves: sign-off, the views, flat timing and the hand-off
+constraints time one corner a session, and the paths through those cells
+keep 26 ps of hold or more, so no repair decision of releases 1.0 to 1.2 and
+no guard of release 1.2's recovery stage depended on them. The grade's
+stages read a copy of the fast RVT SIMPLE library in which each of the 12
+unconditional arcs is folded into its conditional siblings, entry by entry,
+the smaller value for hold and the larger for setup
+(``scripts/fold_arcs.py``). On release 1.0's tile this brings the two
+sessions within 0.14 ps of each other on every arc and 0.1 ps on every
+endpoint, and leaves every slow-corner slack as it was. Releases 1.0 to 1.2
+keep the kit's library and rebuild byte for byte.
+
+Sign-off of the grade
+---------------------
+
+``signoff/fjc_tile_fast.toml`` and ``signoff/fjc_top_fast.toml`` include the
+grade's limits. On the grade's top the project's own scripts run as on
+release 1.1's: flat timing at SS and FF in both modes with a boundary table
+of the grade's own (``runs/boundary_table_fast.rst``), scan shift through
+every chain, the four-state reset check of the final netlists, equivalence
+of both final netlists, the floorplan checks, pin orders held to release
+1.0's and alignment. The tile's and the block's power at the workload and
+their drop are reported with no goal. Only if a path class stays short after
+these measures is a retiming patch considered, with a review row of its own.

@@ -4,6 +4,7 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set tile_dir [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : "$root/build/fjc_tile"}]
 set top_dir [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "$root/build/fjc_top"}]
 set insertion_cap [expr {[info exists ::env(INSERTION_CAP)] ? $::env(INSERTION_CAP) : 650}]
+set sdc_prefix [expr {[info exists ::env(SDC_PREFIX)] ? $::env(SDC_PREFIX) : "fjc_top"}]
 
 # INPUTS
 # Anything missing ends the run with exit 2, which tells a check that could not run
@@ -30,7 +31,7 @@ foreach vt {LVT RVT SLVT} {
 }
 lappend libraries $lib_dir/fakeregfile_128x64.lib
 set inputs [list {*}$libraries $tile_dir/final.v $top_dir/final.v $tile_dir/final.spef \
-  $top_dir/final.spef $root/constraints/fjc_top_$mode.sdc]
+  $top_dir/final.spef $root/constraints/${sdc_prefix}_$mode.sdc]
 foreach file $inputs {
   if {![file readable $file]} {
     abandon "$file is missing"
@@ -119,7 +120,7 @@ proc source {args} {
   uplevel 1 [list source_file {*}$args]
 }
 set ::clock_tree_built 1
-read_sdc $root/constraints/fjc_top_$mode.sdc
+read_sdc $root/constraints/${sdc_prefix}_$mode.sdc
 rename source {}
 rename source_file source
 set_propagated_clock [all_clocks]
@@ -350,6 +351,150 @@ foreach {clock macro_pin} {clk rclk pclk wclk} {
   }
 }
 report_clock_latency -digits 1 > $reports/clock_latency.txt
+
+# REGISTER BANKS
+# Asked for by REGISTER_BANKS=1, for the stage tables of a clock grade. A bank is one register
+# name and pin with its bit indices merged, and the tiles merged into one. registers.tsv gives
+# each bank's endpoints, worst setup and hold, failing count and its worst setup path taken
+# apart, and worst_paths.tsv the worst setup endpoints of the design.
+if {[info exists ::env(REGISTER_BANKS)] && $::env(REGISTER_BANKS)} {
+  proc bank_name {pin} {
+    set name [string map {\\ {}} [get_full_name $pin]]
+    set level top
+    if {[regsub {^u_tile_\d+/} $name {} name]} {
+      set level tile
+    }
+    regsub -all {\[\d+\]} $name {[*]} name
+    regsub {\$[^/]*/} $name {/} name
+    return [list $level $name]
+  }
+  proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e9}
+  }
+  proc vt_of {cell} {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $cell -> vt]} {
+      return [dict get {SL slvt L lvt R rvt} $vt]
+    }
+    return other
+  }
+
+  # Every endpoint with a constrained check. The macro's clock pins start paths and are left out.
+  set endpoints [all_registers -data_pins]
+  foreach pin [get_pins -of_objects $table_macros -filter "direction == input"] {
+    if {![sta::is_clock $pin]} {
+      lappend endpoints $pin
+    }
+  }
+  set banks [dict create]
+  foreach pin $endpoints {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {![finite $setup] && ![finite $hold]} continue
+    set key [bank_name $pin]
+    if {![dict exists $banks $key]} {
+      dict set banks $key [dict create count 0 setup_fail 0 hold_fail 0 setup inf hold inf pin ""]
+    }
+    set bank [dict get $banks $key]
+    dict incr bank count
+    if {[finite $setup]} {
+      if {$setup < 0} { dict incr bank setup_fail }
+      if {$setup < [dict get $bank setup]} {
+        dict set bank setup $setup
+        dict set bank pin $pin
+      }
+    }
+    if {[finite $hold]} {
+      if {$hold < 0} { dict incr bank hold_fail }
+      if {$hold < [dict get $bank hold]} { dict set bank hold $hold }
+    }
+    dict set banks $key $bank
+  }
+
+  # The worst setup path of a bank, taken apart: cells in series after the launch, cell and
+  # wire delay, clock network delay at both ends and the threshold of each cell.
+  proc dissect {path} {
+    set ::dissected $path
+    with_output_to_variable text { sta::report_path_end $::dissected }
+    set delays [lmap {-> value} [clock_delays $text] { set value }]
+    # A delay bound that ignores clock latency, as on the synchronizers and the reset ports,
+    # leaves out the clock network delay at one end or both.
+    if {[llength $delays] == 2} {
+      lassign $delays launch capture
+    } elseif {[llength $delays] < 2 && [regexp {(max|min)_delay} $text]} {
+      set launch [expr {[llength $delays] ? [lindex $delays 0] : 0.0}]
+      set capture none
+    } else {
+      abandon "[llength $delays] clock network delays on the path to [get_full_name [get_property $path endpoint]]"
+    }
+    set cell_delay 0.0
+    set wire_delay 0.0
+    set depth 0
+    set previous ""
+    set previous_time 0.0
+    set first 1
+    set vt [dict create slvt 0 lvt 0 rvt 0 other 0]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set time [get_property $point arrival]
+      set cell [expr {[$pin is_top_level_port] ? "" : [get_cells -of_objects $pin]}]
+      if {$first} {
+        set first 0
+        if {[llength $cell]} {
+          set cell_delay [expr {$time - $launch}]
+          dict incr vt [vt_of [get_property $cell ref_name]]
+        }
+      } elseif {[llength $cell] && [llength $previous] && [get_full_name $cell] eq [get_full_name $previous]} {
+        set cell_delay [expr {$cell_delay + $time - $previous_time}]
+        incr depth
+        dict incr vt [vt_of [get_property $cell ref_name]]
+      } else {
+        set wire_delay [expr {$wire_delay + $time - $previous_time}]
+      }
+      set previous $cell
+      set previous_time $time
+    }
+    list $depth [format %.1f $cell_delay] [format %.1f $wire_delay] \
+      [expr {$capture eq "none" ? "none" : $launch}] $capture \
+      [dict get $vt slvt] [dict get $vt lvt] [dict get $vt rvt] [dict get $vt other]
+  }
+
+  set output [open $reports/registers.tsv w]
+  puts $output [join {level bank endpoints setup setup_failing hold hold_failing startpoint endpoint \
+    depth cell_delay wire_delay launch_clock capture_clock slvt lvt rvt other} \t]
+  dict for {key bank} $banks {
+    set worst [dict get $bank pin]
+    set detail [lrepeat 11 ""]
+    if {$worst ne ""} {
+      set ends [find_timing_paths -path_delay max -to $worst -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} {
+        abandon "no setup path to [get_full_name $worst]"
+      }
+      set path [lindex [lsort -real -command {apply {{a b} {
+        expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends] 0]
+      set detail [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+        {*}[dissect $path]]
+    }
+    set figures [lmap name {setup hold} {
+      set value [dict get $bank $name]
+      expr {$value eq "inf" ? "none" : [format %.1f $value]}
+    }]
+    puts $output [join [list {*}$key [dict get $bank count] [lindex $figures 0] [dict get $bank setup_fail] \
+      [lindex $figures 1] [dict get $bank hold_fail] {*}$detail] \t]
+  }
+  close $output
+
+  set ends [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1]
+  set ends [lsort -real -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends]
+  set output [open $reports/worst_paths.tsv w]
+  puts $output [join {slack startpoint endpoint} \t]
+  foreach path [lrange $ends 0 19] {
+    puts $output [join [list [format %.1f [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]] \t]
+  }
+  close $output
+  puts "REGISTER BANKS [dict size $banks] written"
+}
 
 # RESULT
 foreach failure $failures {
