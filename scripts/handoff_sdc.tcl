@@ -25,11 +25,13 @@ proc abandon {message} {
   puts "HANDOFF SDC CANNOT RUN: $message"
   exit 2
 }
-if {$level ni {fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp} || $mode ni {func shift} || $corner ni {SS FF} || $step ni {write check}} {
+if {$level ni {fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp fjc_tile_fast fjc_top_fast} || $mode ni {func shift} || $corner ni {SS FF} || $step ni {write check}} {
   abandon "LEVEL, MODE, CORNER or STEP out of range"
 }
-# The ECO of the top is the top's design in a build folder of its own.
-set design [regsub {_(eco|lp)$} $level {}]
+# The ECO of the top is the top's design in a build folder of its own. A level of the 1.6 GHz
+# grade has constraints of its own.
+set design [regsub {_(eco|lp|fast)$} $level {}]
+set constraint_set [expr {[string match *_fast $level] ? "${design}_fast" : $design}]
 set tag ${level}_${mode}_[string tolower $corner]
 set sdc_out $out/$tag.sdc
 set reference_file $out/$tag.reference.txt
@@ -48,12 +50,13 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 if {$design eq "fjc_top"} {
-  lappend libraries $root/build/[expr {$level eq "fjc_top_lp" ? "fjc_tile_lp" : "fjc_tile"}]/views/fjc_tile_[string tolower $corner].lib
+  set tile [dict get {fjc_top fjc_tile fjc_top_eco fjc_tile fjc_top_lp fjc_tile_lp fjc_top_fast fjc_tile_fast} $level]
+  lappend libraries $root/build/$tile/views/fjc_tile_[string tolower $corner].lib
   lappend libraries $lib_dir/fakeregfile_128x64.lib
 }
 set netlist $build/final.v
 set parasitics $build/final.spef
-set constraints [expr {$step eq "write" ? "$root/constraints/${design}_$mode.sdc" : $sdc_out}]
+set constraints [expr {$step eq "write" ? "$root/constraints/${constraint_set}_$mode.sdc" : $sdc_out}]
 foreach file [list {*}$libraries $netlist $parasitics $constraints] {
   if {![file readable $file]} {
     abandon "$file is missing"
@@ -168,7 +171,7 @@ if {$step eq "write"} {
       lappend failures "the written SDC holds $what"
     }
   }
-  set header "# Written by scripts/handoff_sdc.tcl (make handoff) from constraints/${design}_$mode.sdc on the\n"
+  set header "# Written by scripts/handoff_sdc.tcl (make handoff) from constraints/${constraint_set}_$mode.sdc on the\n"
   append header "# final layout at the $corner corner: each port budget counts from the reference pin that the\n"
   append header "# constraints' mean clock arrival gives at this corner. Generated; do not edit.\n"
   set file [open $sdc_out w]
