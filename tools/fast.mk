@@ -26,6 +26,24 @@ build/$(FAST_TILE)/1_synth.v: build/$(FAST_TILE)/1_synth.key
 	@$(SYNTH) tools/synth_tile.tcl $(@D) $(call layout_sdc,$(FAST_TILE)) $(fast_tile_rtl) \
 	  > $(@D)/logs/1_synth.log 2>&1 || { tail -20 $(@D)/logs/1_synth.log; exit 1; }
 
+# LAYOUT TIMING
+# The grade's layout timing reads each corner in a session of its own, and the two reports
+# are joined.
+define fast_timing
+@cat $(@D)/final_timing_ss.txt > $@
+@grep -v '^cells ' $(@D)/final_timing_ff.txt >> $@
+endef
+
+build/$(FAST_TILE)/final_timing.txt: build/$(FAST_TILE)/final.odb build/$(FAST_TILE)/final.spef flow/tile/timing.tcl
+	$(call run_layout,$(FAST_TILE),timing,final_timing_ss,SS)
+	$(call run_layout,$(FAST_TILE),timing,final_timing_ff,FF)
+	$(fast_timing)
+
+build/$(FAST_TOP)/final_timing.txt: build/$(FAST_TOP)/final.odb build/$(FAST_TOP)/final.spef flow/top/timing.tcl $(fast_tile_views)
+	$(call run_layout,$(FAST_TOP),timing,final_timing_ss,SS)
+	$(call run_layout,$(FAST_TOP),timing,final_timing_ff,FF)
+	$(fast_timing)
+
 # TOP SYNTHESIS AND LAYOUT
 $(eval $(call top_synthesis,$(FAST_TOP),$(eco_top_rtl),build/eco/applied,$(fast_tile_views),$(fast_tile_done)))
 $(eval $(call top_layout_keys,$(FAST_TOP),$(fast_tile_views),$(fast_tile_done)))
