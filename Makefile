@@ -128,8 +128,8 @@ grade-timing: $(GRADE_DIR)/tile/done $(GRADE_RUNS)
 # 1.6 GHZ GRADE SETTINGS
 # The grade's stages that time both corners in one session read the fast RVT SIMPLE library
 # with its unconditional XOR2 and XNOR2 arcs folded into the conditional ones, which the slow
-# library links (plan, section 1.6 GHz grade). The copies and the settings go into every stage's
-# key.
+# library links, and its layout timing reads each corner in a session of its own (plan, section
+# 1.6 GHz grade). The copies and the settings go into every stage's key.
 FOLDED_LIBS := build/libs
 FOLDED_FF_LIBS := $(foreach kind,min max,$(FOLDED_LIBS)/asap7sc7p5t_SIMPLE_RVT_FF_$(kind).lib)
 kit_nldm := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -143,7 +143,7 @@ $(FOLDED_LIBS)/asap7sc7p5t_SIMPLE_RVT_FF_max.lib: $(FOLDED_LIBS)/asap7sc7p5t_SIM
 
 GRADE_LEVELS := fjc_tile_fast fjc_top_fast
 GRADE_STAGES := 2_floorplan 3_pdn 4_scan 5_place 6_cts 7_global_route 8_route 9_final 10_views_ss 10_views_tt 10_views_ff
-$(foreach level,$(GRADE_LEVELS),$(eval layout_env_$(level) := FOLDED_LIBS=$(FOLDED_LIBS)))
+$(foreach level,$(GRADE_LEVELS),$(eval layout_env_$(level) := FOLDED_LIBS=$(FOLDED_LIBS) SINGLE_CORNER_TIMING=1))
 $(foreach level,$(GRADE_LEVELS),$(eval layout_inputs_$(level) := $(FOLDED_FF_LIBS)))
 $(foreach level,$(GRADE_LEVELS),$(foreach stage,$(GRADE_STAGES),build/$(level)/$(stage).key)): $(FOLDED_FF_LIBS)
 
@@ -422,6 +422,9 @@ release:
 # read-back fails on a constraint that finds no object, on an unconstrained endpoint, or on a
 # worst slack more than 1 ps from the layout's own timing of that corner and mode.
 HANDOFF := build/handoff
+# Every file of releases 1.0 to 1.2 as release 1.2's clean-clone run handed it off, the SPEF aside,
+# whose header carries the date. A change of a shared script that moves one of them stops the hand-off.
+HANDOFF_1_2 := eco/handoff-1.2.sha256
 HANDOFF_SDC := build/handoff_sdc
 HANDOFF_LEVELS := fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp fjc_tile_fast fjc_top_fast
 HANDOFF_CASES := func_ss func_ff shift_ss shift_ff
@@ -485,7 +488,8 @@ BUDGETS_TABLE_FAST := doc/budgets_table_1.3.rst
 budgets-table-fast: $(call budgets_inputs,fjc_top_fast)
 	$(call liberty_budgets,fjc_top_fast) --grade 1.6 --out $(BUDGETS_TABLE_FAST)
 
-# $(1) level, $(2) the design's name
+# $(1) level, $(2) the design's name, $(3) the pin order if not the committed one: a later release
+# hands off the order written from its own layout, so that the comparisons below judge the layout.
 define collect_handoff
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(2).gds
@@ -493,7 +497,7 @@ cp build/$(1)/final.v $(HANDOFF)/$(1)/$(2).v
 cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(2).spef
 cp build/$(1)/views/$(2).lef $(foreach corner,ss tt ff,build/$(1)/views/$(2)_$(corner).lib) $(HANDOFF)/$(1)/
 $(foreach case,$(HANDOFF_CASES),cp $(HANDOFF_SDC)/$(1)_$(case).sdc $(HANDOFF)/$(1)/$(2)_$(case).sdc;)
-cp $(PIN_ORDERS)/$(2)_pins.csv $(HANDOFF)/$(1)/
+cp $(or $(3),$(PIN_ORDERS)/$(2)_pins.csv) $(HANDOFF)/$(1)/$(2)_pins.csv
 endef
 
 # $(1) earlier release's folder, $(2) later release's folder
@@ -507,11 +511,11 @@ handoff: check-pin-orders check-pin-orders-lp check-pin-orders-fast handoff-sdc 
   $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level)))
 	$(call collect_handoff,fjc_tile,fjc_tile)
 	$(call collect_handoff,fjc_top,fjc_top)
-	$(call collect_handoff,fjc_top_eco,fjc_top)
-	$(call collect_handoff,fjc_tile_lp,fjc_tile)
-	$(call collect_handoff,fjc_top_lp,fjc_top)
-	$(call collect_handoff,fjc_tile_fast,fjc_tile)
-	$(call collect_handoff,fjc_top_fast,fjc_top)
+	$(call collect_handoff,fjc_top_eco,fjc_top,build/pin_orders/fjc_top_eco_pins.csv)
+	$(call collect_handoff,fjc_tile_lp,fjc_tile,build/pin_orders/fjc_tile_lp_pins.csv)
+	$(call collect_handoff,fjc_top_lp,fjc_top,build/pin_orders/fjc_top_lp_pins.csv)
+	$(call collect_handoff,fjc_tile_fast,fjc_tile,build/pin_orders/fjc_tile_fast_pins.csv)
+	$(call collect_handoff,fjc_top_fast,fjc_top,build/pin_orders/fjc_top_fast_pins.csv)
 	$(call changes,fjc_top,fjc_top_eco)
 	$(call changes,fjc_tile,fjc_tile_lp)
 	$(call changes,fjc_top_eco,fjc_top_lp)
@@ -522,6 +526,8 @@ handoff: check-pin-orders check-pin-orders-lp check-pin-orders-fast handoff-sdc 
 	cd $(HANDOFF) && cmp fjc_top_eco/fjc_top.lef fjc_top_lp/fjc_top.lef && cmp fjc_top_eco/fjc_top_pins.csv fjc_top_lp/fjc_top_pins.csv
 	cd $(HANDOFF) && cmp fjc_top/fjc_top.lef fjc_top_fast/fjc_top.lef && cmp fjc_top/fjc_top_pins.csv fjc_top_fast/fjc_top_pins.csv
 	cd $(HANDOFF) && cmp fjc_tile/fjc_tile_pins.csv fjc_tile_fast/fjc_tile_pins.csv
+	cd $(HANDOFF) && sha256sum --check --strict --quiet $(CURDIR)/$(HANDOFF_1_2) \
+	  || { echo "the hand-off of releases 1.0 to 1.2 differs from release 1.2's"; exit 1; }
 	for level in $(HANDOFF_LEVELS); do (cd $(HANDOFF)/$$level && sha256sum * > MANIFEST.sha256) || exit 1; done
 
 # README PICTURE

@@ -544,3 +544,162 @@ lp-r01.
        class.
      - Plan, this table
      - fixed
+
+1.6 GHz grade
+=============
+
+The grade's plan (Plumbago-FJC plan, section 1.6 GHz grade) was reviewed
+before its first layout run, against the grade's issue, with release 1.1's
+timing at 625 ps, the grade's constraints, configurations and make rules at
+hand. The review found GR-1 to GR-11. The plan, the make rules and the
+timing stage were revised before run fast-r01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - GR-1
+     - The grade's layout timing, whose figures go into the runs table,
+       still came from a session of both corners, which mixes the corners'
+       clock latencies (CL-5). The folded library cures only the dropped
+       arcs.
+     - medium
+     - The timing stage reads one corner a session for the grade's levels
+       (SINGLE_CORNER_TIMING), and make joins the two reports. Repair stays
+       in one session of both corners, with the folded library.
+     - fast-r01 final timing against flat timing and sign-off
+     - fixed
+   * - GR-2
+     - The fallback for the delay word capture (a later clock) was not
+       worked through: the offset read from the report held 40 ps of
+       derate, and the port-register window of 31.25 ps, hold at the port
+       and the formation stage behind the registers were left out.
+     - medium
+     - The plan sizes the offset without the derate (about 20 ps), names
+       the three limits, and keeps synthesis and repair as the measures.
+     - fast-r01 stage table, sign-off clocks check
+     - fixed in the plan
+   * - GR-3
+     - The top's hold repair settings (12 ps of setup in hand, 20 ps more
+       hold uncertainty at tile 0) were not derived again for 625 ps, where
+       three classes have less than 12 ps of setup.
+     - medium
+     - The plan names those classes and their hold at FF (8.2 ps or more),
+       and the mending by hand should one read under 6 ps.
+     - fast-r01 flat FF hold, boundary table of the grade
+     - fixed in the plan
+   * - GR-4
+     - The SLVT cap had no control before the end, and the expected share
+       had no derivation.
+     - medium
+     - A trial synthesis at 625 ps gave 10.5% SLVT. The share is read at
+       placement, and SLVT is barred from repair as a grade setting should
+       it pass 24% at global route.
+     - Trial synthesis; fast_tile_slvt and fast_top_slvt checks
+     - fixed in the plan
+   * - GR-5
+     - The tile's utilization estimate (69 to 71%) had no area behind it.
+     - medium
+     - The trial synthesis gave 0.8% more cell area than at 677.9 ps, so
+       about 68.5% is expected.
+     - fast_tile_utilization check
+     - fixed in the plan
+   * - GR-6
+     - The drop estimates did not follow the plan's own power (the top at
+       about 1.47%, not 1.43%), and the contingency named straps on M8 and
+       M9, which would change the block's abstract.
+     - medium
+     - Figures corrected. The top's drop is read on the first routed top,
+       and any grid measure stays on M7 and below.
+     - fast-r01 drop check; make handoff abstract comparison
+     - fixed in the plan
+   * - GR-7
+     - Releases 1.0 to 1.2 were said to rebuild byte for byte, but only
+       release 1.0 had a guard in make, and shared scripts changed.
+     - medium
+     - ``make handoff`` checks every hand-off file of releases 1.0 to 1.2
+       against the checksums of release 1.2's clean-clone run (SPEF aside).
+     - make handoff
+     - fixed
+   * - GR-8
+     - CI time and the pending rows of a landing before closure were not
+       planned.
+     - medium
+     - The plan estimates the grade's share of CI and says that open
+       figures stand in the pending list until closure.
+     - Clean-clone CI run
+     - fixed in the plan
+   * - GR-9
+     - The committed timing record still showed the scan pair at 433/184 ps,
+       while the constraints used 424/193 ps.
+     - low
+     - make grade-timing run again on the new constraints and the record
+       committed.
+     - make grade-timing
+     - fixed
+   * - GR-10
+     - The plan's XOR arc table set the largest endpoint difference beside
+       the worst hold through the cells, which are different endpoints.
+     - low
+     - Columns split.
+     - make xor-arcs
+     - fixed
+   * - GR-11
+     - The hand-off's pin order comparisons compared the committed file
+       with itself, since every level copied it.
+     - low
+     - A later release hands off the order written from its own layout.
+     - make handoff
+     - fixed
+
+Findings of the release 1.2 review
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - RV-1
+     - Release 1.2's top configuration asked for the frozen check, which
+       compares a changed layout with its start. The top's layout does not
+       change, so the check had nothing to judge, and three rows stood in
+       the pending list marked as faults of the command.
+     - low
+     - The frozen table and its goals are out of the configuration, with
+       the three rows. The own checks lp_top_frozen and lp_top_netlist stay
+       the evidence that the top is release 1.1's.
+     - Whole sign-off of fjc_top_lp
+     - fixed
+   * - RV-2
+     - Sessions of both corners drop the fast RVT XOR2 and XNOR2 arcs that
+       have no slow twin (STA-1122), so hold at FF reads up to 8.7 ps late
+       at some endpoints. The stages that repair hold, the layout timing and
+       release 1.2's recovery stage are such sessions.
+     - medium
+     - Measured on releases 1.0 to 1.2 (plan, section 1.6 GHz grade): no
+       figure and no decision moved, since those paths keep 26 ps of hold
+       or more. The grade's stages read folded copies of the library, and
+       its layout timing reads one corner a session.
+     - make xor-arcs; check tests fold/*
+     - fixed for the grade; releases 1.0 to 1.2 unchanged
+   * - RV-3
+     - The hand-off constraints' reference-pin replacement had failure
+       branches that no run exercised.
+     - low
+     - Two self-test cases reach them: a budget whose clock has no chosen
+       register, and a reference pin without a clock. Each must exit 1 with
+       its message and no pass.
+     - make handoff-sdc (self-test)
+     - fixed

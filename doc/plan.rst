@@ -1431,23 +1431,44 @@ could split only one step. Every boundary class passes: setup is 52.9 ps
 less than at 677.9 ps, and the tightest are the core reset broadcast
 (11.8 ps), tile 0's wrap registers (39.0 ps) and the ADC feedthrough
 (42.2 ps). The delay word capture at the top is a port path: 342 ps outside
-and 193 ps of logic in six levels, with its registers clocked about 64 ps
-before the mean arrival that the budget counts from.
+and 193 ps of logic in six levels. The report puts its registers' clock
+64 ps ahead of the launch, but about 40 ps of that is the 5% derate on the
+tree, so the registers stand about 20 ps before the mean arrival that the
+budget counts from.
 
 Measures
 --------
 
 - Synthesis at 625 ps, for both levels. It chooses the adder structures and
-  thresholds for the new period, which is the only measure that reaches the
-  stages already in LVT and SLVT. Synthesis reads all three thresholds.
+  thresholds for the new period. Synthesis reads all three thresholds. A
+  trial synthesis of the tile at 625 ps (``make fjc_tile_fast-synth``) gave
+  12,712 cells and 1,924.1 um2 (release 1.0's at 677.9 ps: 12,610 and
+  1,908.6 um2, 0.8% less), with 10.5% of the cells SLVT and 20.8% LVT
+  (7.2% and 13.9% at 677.9 ps). Its estimate of the worst slack is -56 ps
+  against -48 ps at 677.9 ps, from which release 1.0 closed at +16.4 ps
+  after repair.
 - Setup repair after the tree and at global route, as in every stage of the
-  flow, with the SLVT share held under the 28% cap by ``check_slvt.py``.
+  flow. The SLVT share is measured at placement and at the end by
+  ``check_slvt.py`` (cap 28%). Should it pass 24% at global route, SLVT is
+  barred from the repair as a setting of the grade, and LVT and sizing take
+  its place.
 - Sizing and threshold on the partial products (G1, H1, I1) come from the
   same repair.
 - Port registers: the delay word capture registers already stand at the west
-  edge. If synthesis and repair leave it short, the capture registers take
-  a later clock from a buffer on their own leaf, as a setting of the grade,
-  and the formation stage behind them is judged with it.
+  edge. Synthesis at 625 ps and repair are the measures. A later clock for
+  them is the fallback only, and a narrow one: sign-off holds port registers
+  within 5% of the period of the mean arrival (31.25 ps), they take hold at
+  the port with a minimum of 0 (8.4 ps at FF now), and they launch straight
+  into the formation stage (1.7 ps of setup at 625 ps). A buffer of about
+  20 ps would take most of each.
+- The top's hold repair keeps its settings: 6 ps of hold margin, 12 ps of
+  setup in hand, and 20 ps more hold uncertainty at tile 0's clock pin. With
+  12 ps in hand, hold repair leaves alone any path with less setup than that.
+  At 625 ps on release 1.1 these are the core reset broadcast (11.8 ps),
+  formation (1.7 ps) and the capture (short). Their stages' worst hold at FF
+  is 13.8, 8.2 and 8.4 ps, above the margin without repair. Should a rebuilt class read
+  under 6 ps of hold and under 12 ps of setup, it is mended by hand on the
+  routed top.
 - The tree keeps its settings. A shorter tile tree would save about 5% of the
   insertion that it loses, a few picoseconds on every path.
 
@@ -1468,17 +1489,18 @@ measured shortfall, not from a run):
      - about 19 mW (16.81 x 677.9 / 625 = 18.2, plus the faster cells)
      - about 365 mW (estimate, the macros' typical view)
    * - Static drop (limit 0.5% tile, 1.5% top)
-     - about 0.43% (0.39% now)
-     - about 1.43% (1.30% now)
+     - about 0.44% (0.39% x 19 / 16.81)
+     - about 1.47% (1.30% x 1.13, estimate)
    * - Utilization at the same outline (68% and 62%, +/- 3)
-     - 69 to 71% (67.7% now)
+     - about 68.5% (67.7% now, cells 0.8% larger at synthesis)
      - about 65% (64.87% now)
 
-Two of these are close to a limit. The top's drop follows its power, and
-1.43% leaves 0.07 points: if the grade's run reads more than 1.5%, the top's
-grid is the measure (straps on M7 and above, where no tile pin lies). The
-tile's utilization grows with the faster adders: if it passes 71%, the
-repair's sizing is the first to give back, and thresholds take its place.
+The top's drop is close to its limit: 1.47% leaves 0.03 points. It is read
+on the first routed top, ahead of the whole sign-off, with the command's
+power and drop checks alone. If it reads more than 1.5%, the top's grid is
+the measure, on M7 and below only: the block's supply pins are its M8 and
+M9 straps, and a change there would change the block's abstract, which must
+equal release 1.0's.
 
 Tile budgets at 625 ps
 ----------------------
@@ -1556,28 +1578,32 @@ timed alone with both corners together, through every RVT XOR2 and XNOR2:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 16 16 32
+   :widths: 20 8 12 14 22 24
 
    * - Layout
      - Cells
      - Worst arc, late by
      - Endpoints that differ through them
-     - Worst endpoint, late by
+     - Largest endpoint difference (its hold, alone)
+     - Worst hold through them, alone and together
    * - Release 1.0 tile
      - 204
      - 11.7 ps
      - 29
-     - 8.7 ps (hold 35.7 ps alone)
+     - 8.7 ps (64.2 ps)
+     - 35.7 and 35.7 ps
    * - Release 1.2 tile
      - 213
      - 11.5 ps
      - 120
-     - 7.7 ps (26.6 ps alone, 28.6 together)
+     - 7.7 ps (66.6 ps)
+     - 26.6 and 28.6 ps
    * - Release 1.1 top
      - 32
      - 10.3 ps
      - 9
-     - 1.3 ps (49.3 ps alone)
+     - 1.3 ps
+     - 49.3 and 49.3 ps
 
 No recorded figure moves: sign-off, the views, flat timing and the hand-off
 constraints time one corner a session, and the paths through those cells
@@ -1589,7 +1615,16 @@ the smaller value for hold and the larger for setup
 (``scripts/fold_arcs.py``). On release 1.0's tile this brings the two
 sessions within 0.14 ps of each other on every arc and 0.1 ps on every
 endpoint, and leaves every slow-corner slack as it was. Releases 1.0 to 1.2
-keep the kit's library and rebuild byte for byte.
+keep the kit's library. They rebuild byte for byte, the SPEF's date aside:
+``make handoff`` holds every hand-off file of releases 1.0 to 1.2 to the
+checksums of release 1.2's clean-clone run.
+
+The layout timing of the grade's levels (``final_timing.txt``, the figures
+of the runs table) reads each corner in a session of its own, as sign-off
+does, and the two reports are joined. A session of both corners mixes the
+corners' clock latencies as well (review finding CL-5), which the folded
+library does not cure. The repairing stages keep both corners in one
+session with the folded library, since hold repair must see setup at SS.
 
 Sign-off of the grade
 ---------------------
@@ -1603,3 +1638,11 @@ of both final netlists, the floorplan checks, pin orders held to release
 1.0's and alignment. The tile's and the block's power at the workload and
 their drop are reported with no goal. Only if a path class stays short after
 these measures is a retiming patch considered, with a review row of its own.
+
+Continuous integration adds the grade's synthesis and layout of both levels
+to detailed routing and views (about 2 minutes, as the layouts of releases
+1.0 and 1.1), its two benches and early sign-off runs (about 4 minutes) and
+the equivalence of both final netlists (about 3 minutes), which keeps it
+near 30 minutes. Until the grade closes, its open figures stand in
+``signoff/pending`` with their best values; CI's checks do not run the
+grade's whole sign-off.

@@ -1,12 +1,28 @@
-set corners {SS FF}
+# A level of the 1.6 GHz grade times each corner in a session of its own, since a session of
+# both mixes the corners' clock latencies and drops the fast arcs that have no slow twin. Its
+# reports then carry the corner's name.
+if {[info exists ::env(SINGLE_CORNER_TIMING)]} {
+  set scenes {default}
+  set labels [list [string tolower $::env(CORNER)]]
+  set suffix _[string tolower $::env(CORNER)]
+} else {
+  set corners {SS FF}
+  set scenes {ss ff}
+  set labels {ss ff}
+  set suffix ""
+}
 source [file dirname [info script]]/setup.tcl
 set results $::env(RESULTS_DIR)
 
 read_db $results/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-foreach scene {ss ff} {
-  read_spef -corner $scene $results/final.spef
+foreach scene $scenes {
+  if {$scene eq "default"} {
+    read_spef $results/final.spef
+  } else {
+    read_spef -corner $scene $results/final.spef
+  }
 }
 set block [ord::get_db_block]
 
@@ -32,9 +48,9 @@ proc tile_tree {scene} {
   list $mean $earliest $latest
 }
 
-set report [open $results/final_timing.txt w]
-foreach scene {ss ff} {
-  lassign [tile_tree $scene] tile_mean tile_earliest tile_latest
+set report [open $results/final_timing$suffix.txt w]
+foreach scene $scenes label $labels {
+  lassign [tile_tree $label] tile_mean tile_earliest tile_latest
   set tiles {}
   set earliest {}
   set latest {}
@@ -56,24 +72,24 @@ foreach scene {ss ff} {
     lassign [arrival [get_full_name $pin] $scene] early late
     lappend flops $early $late
   }
-  puts $report [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $scene \
+  puts $report [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label \
     [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
     [sta::worst_slack -min -scene $scene]]
-  puts $report [format "%s: clk at the top's flops %.1f ps mean, %.1f to %.1f ps" $scene \
+  puts $report [format "%s: clk at the top's flops %.1f ps mean, %.1f to %.1f ps" $label \
     [mean_clock_arrival clk $scene] [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops]]
-  puts $report [format "%s: clk at the tiles' flops %.1f to %.1f ps mean by tile, %.1f to %.1f ps in all" $scene \
+  puts $report [format "%s: clk at the tiles' flops %.1f to %.1f ps mean by tile, %.1f to %.1f ps in all" $label \
     [tcl::mathfunc::min {*}$tiles] [tcl::mathfunc::max {*}$tiles] \
     [tcl::mathfunc::min {*}$earliest] [tcl::mathfunc::max {*}$latest]]
-  puts $report [format "%s: clk at the macros' rclk %.1f to %.1f ps" $scene \
+  puts $report [format "%s: clk at the macros' rclk %.1f to %.1f ps" $label \
     [expr {[tcl::mathfunc::min {*}$macros] / 2}] [expr {[tcl::mathfunc::max {*}$macros] / 2}]]
 }
 close $report
 
 # REPORTS
-foreach scene {ss ff} {
-  report_clock_latency -scenes $scene -digits 1 >> $results/final_clock.txt
+foreach scene $scenes {
+  report_clock_latency -scenes $scene -digits 1 >> $results/final_clock$suffix.txt
 }
-report_clock_skew -digits 1 >> $results/final_clock.txt
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $results/final_paths.txt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $results/final_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/final_drv.txt
+report_clock_skew -digits 1 >> $results/final_clock$suffix.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $results/final_paths$suffix.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $results/final_paths$suffix.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/final_drv$suffix.txt
