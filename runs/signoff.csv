@@ -16,6 +16,23 @@ fjc_tile,setup_slack_ns,0.016363
 fjc_tile,synth_cells,12610
 fjc_tile,timed_endpoints,15852
 fjc_tile,wire_length_um,67145
+fjc_tile_fast,bench_cycles,6985
+fjc_tile_fast,bench_samples_per_cycle,48
+fjc_tile_fast,bench_workload_end_ns,4362
+fjc_tile_fast,bench_workload_start_ns,3238.9
+fjc_tile_fast,cell_area_um2,2328
+fjc_tile_fast,core_area_um2,3435.95
+fjc_tile_fast,die_area_um2,3467.62
+fjc_tile_fast,excepted_endpoints,1272
+fjc_tile_fast,exceptions,9
+fjc_tile_fast,hold_slack_ns,0.004099
+fjc_tile_fast,max_delays_ns,0.725
+fjc_tile_fast,period_ns,0.625
+fjc_tile_fast,power_mw,18.731
+fjc_tile_fast,setup_slack_ns,0.009377
+fjc_tile_fast,synth_cells,12712
+fjc_tile_fast,timed_endpoints,15852
+fjc_tile_fast,wire_length_um,66606.5
 fjc_tile_lp,bench_cycles,6632
 fjc_tile_lp,bench_samples_per_cycle,48
 fjc_tile_lp,bench_workload_end_ns,4485
@@ -67,6 +84,23 @@ fjc_top_eco,setup_slack_ns,0.016118
 fjc_top_eco,synth_cells,7494
 fjc_top_eco,timed_endpoints,28062
 fjc_top_eco,wire_length_um,97209.3
+fjc_top_fast,bench_cycles,6985
+fjc_top_fast,bench_samples_per_cycle,48
+fjc_top_fast,bench_workload_end_ns,4362
+fjc_top_fast,bench_workload_start_ns,3238.9
+fjc_top_fast,cell_area_um2,1857.33
+fjc_top_fast,core_area_um2,71865
+fjc_top_fast,die_area_um2,72160.7
+fjc_top_fast,excepted_endpoints,514
+fjc_top_fast,exceptions,19
+fjc_top_fast,hold_slack_ns,0.002875
+fjc_top_fast,max_delays_ns,10.625
+fjc_top_fast,period_ns,0.625
+fjc_top_fast,power_mw,365.861
+fjc_top_fast,setup_slack_ns,0.015458
+fjc_top_fast,synth_cells,7724
+fjc_top_fast,timed_endpoints,28056
+fjc_top_fast,wire_length_um,98415.8
 fjc_top_lp,bench_cycles,6632
 fjc_top_lp,bench_samples_per_cycle,48
 fjc_top_lp,bench_workload_end_ns,4485
