@@ -20,7 +20,7 @@ include tools/fast.mk
 .PHONY: readme-picture help model eco-sources bench mutants layout place early checks check-scripts eq ci signoff views \
   flat flat-eco own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table check-boundary-table-eco \
   budgets-table check-budgets-table release checks-lp flat-lp check-margins-lp check-pin-orders-lp power-breakdown budgets-table-lp \
-  checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs grade-timing
+  checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs grade-timing readme-picture-fast
 
 help:
 	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | release | views"
@@ -535,3 +535,9 @@ handoff: check-pin-orders check-pin-orders-lp check-pin-orders-fast handoff-sdc 
 readme-picture: build/fjc_top/final.def
 	RESULTS_DIR=build/fjc_top PICTURE_FILE=doc/fjc_top_layout.png PICTURE_RESOLUTION=0.45 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl > build/fjc_top/logs/readme_png.log 2>&1
+
+# The 1.6 GHz grade's routed top, for the README's grade section.
+readme-picture-fast: build/fjc_top_fast/final.def $(fast_tile_views)
+	RESULTS_DIR=build/fjc_top_fast TILE_VIEWS=$(FAST_TILE_VIEWS) PICTURE_FILE=doc/fjc_top_fast_layout.png \
+	  PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl \
+	  > build/fjc_top_fast/logs/readme_png.log 2>&1

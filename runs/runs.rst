@@ -28,6 +28,8 @@ eco-r01     2026-12-24  fjc_top   sign-off (ECO)   16.1      0.0       6.5      
 lp-r01      2026-12-25  fjc_tile  sign-off (1.2)   17.4      0.0       8.4       0           0      2261.7 um2
 lp-r02      2026-12-25  fjc_tile  detailed route   16.5      0.0       7.4       0           0      --
 lp-r03      2026-12-25  fjc_tile  detailed route   7.2       0.0       6.8       0           0      2310.5 um2
+fast-r01    2026-12-25  fjc_tile  sign-off (1.3)   9.4       0.0       4.1       0           0      2328.0 um2
+fast-r01    2026-12-25  fjc_top   sign-off (1.3)   15.5      0.0       2.9       0           0      1857.3 um2
 ==========  ==========  ========  ===============  ========  ========  ========  ==========  =====  ==========
 
 - tile-p01: placed with ideal clocks. The scan chains were not stitched yet.
@@ -94,3 +96,7 @@ patched sources make signoff did not yet build.
   wires; not kept (record lp-r02).
 - lp-r03: the placed tile of release 1.0 made RVT before the tree and built again from there.
   Setup 7.2 ps and hold 6.8 ps, and the tree 5 ps later; stopped before sign-off (record lp-r03).
+- fast-r01: release 1.3, the 1.6 GHz grade (625 ps), both levels from synthesis at 625 ps with the
+  levels' own stage scripts and the grade's constraints. SIGNOFF PASS at both levels on the first
+  run; the thinnest margin is the top's hold into the delay word capture, +2.9 ps (record
+  fast-r01).
