@@ -400,3 +400,31 @@ the tile's offset. The bits of the two tiles of a column therefore alternate
 along the edge (``adc_data[720]``, ``adc_data[0]``, ``adc_data[721]`` and so
 on under column 0), and the pattern repeats at the column pitch of
 63.936 um.
+
+1.6 GHz grade
+=============
+
+Release 1.3 is the block at 1.6 GHz (``build/handoff/fjc_top_fast``, with its
+tile in ``build/handoff/fjc_tile_fast``). Its abstract, pins and pin order
+are release 1.0's, so it takes the same place in the floorplan and the same
+wiring. What differs for the chip:
+
+- ``clk`` runs at up to 1.6 GHz (625 ps), with the same uncertainties;
+  ``pclk`` and the shift clock stay at 100 MHz.
+- The core-clock port budgets outside the block are 249 ps for the ADC bus,
+  342 ps for the delay word and strobe and 282 ps for the output bus,
+  counted from the mean clock arrival at the block's registers as before. The
+  APB and scan budgets are unchanged.
+- Insertion delay to the block's registers is 357.3 to 433.3 ps at SS and
+  230.8 to 280.0 ps at FF (flat timing, run fast-r01), under the 650 ps cap.
+- The block draws 365.9 mW at the sustained workload, TT, and its static
+  drop is 1.36% with the bumps of the top's grid (sign-off, run fast-r01).
+  Both are estimates, since the table macros have a typical-only view. One
+  tile draws 18.73 mW with a drop of 0.35%.
+- The hand-off constraints of the grade are written from its own
+  constraints (``fjc_top_fast_*.sdc`` in the hand-off folder), each budget
+  counted from a named reference register, as for the earlier releases.
+
+The grade's top view against its budgets, at SS and FF:
+
+.. include:: budgets_table_1.3.rst

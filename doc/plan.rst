@@ -1646,3 +1646,18 @@ the equivalence of both final netlists (about 3 minutes), which keeps it
 near 30 minutes. Until the grade closes, its open figures stand in
 ``signoff/pending`` with their best values; CI's checks do not run the
 grade's whole sign-off.
+
+Result
+------
+
+The first run after the review (run fast-r01) passed the whole sign-off at
+both levels with no retiming and no change of the stages' settings: setup
++9.4 ps in the tile and +15.5 ps at the top at SS, hold +4.1 and +2.9 ps at
+FF. Synthesis at 625 ps and the repair closed every failing stage of the
+table above. The SLVT share came to 8.6% in the tile and 7.1% at the top,
+below the estimate, and utilization to 68.3% and 64.2%. The tile draws
+18.73 mW and the block 365.9 mW (estimate); the drops are 0.35% and 1.36%
+(estimate). The thinnest margin is the top's hold into the delay word
+capture, which hold repair left alone while its setup was under 12 ps
+(review finding GR-3).
+

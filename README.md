@@ -6,7 +6,8 @@ coherent DSP, built as an ASAP7 hard macro at 1.475 GHz. Each core cycle it take
 measured jitter sequence held in eight table macros), interpolates with a cubic Lagrange Farrow
 structure and delivers 48 complex 10-bit results, 70.8 GS/s. Sixteen copies of one hardened tile
 (three samples each) form two folded rows of eight; the top holds the table, delay formation,
-pre-skew lines and APB3 registers at the west end.
+pre-skew lines and APB3 registers at the west end. Release 1.3 adds a 1.6 GHz grade of the same
+block (625 ps, 76.8 GS/s), with the same function, outline, pins and pin order.
 
 ![Routed top: the top region at the west end, sixteen tiles in two rows](doc/fjc_top_layout.png)
 
@@ -15,6 +16,16 @@ top-r06), whose cells and places release 1.1 keeps. The tiles are drawn as outli
 trunk along the central channel and the top region at the west end.
 
 ## Releases
+
+Release 1.3 is the 1.6 GHz grade: the core clock at 625 ps, with release 1.1's function, outline,
+pins and pin order, so that it drops into the same floorplan. Both levels are laid out again from
+synthesis at 625 ps by the same stage scripts, with the grade's constraints and settings
+(`fjc_tile_fast`, `fjc_top_fast`; plan, section 1.6 GHz grade). The first run after the plan's
+review (run fast-r01) passed the whole sign-off at both levels, and every own script passes on the
+grade's top. Its release note is `doc/release-1.3.rst`. The grade's figures are in the first table
+below.
+
+![Routed top of the 1.6 GHz grade (run fast-r01)](doc/fjc_top_fast_layout.png)
 
 Release 1.2 recovers power in the tile at the same clock, function, outline and pins, with no
 timing margin given away: a recovery stage on the routed tile of release 1.0 (run lp-r01,
@@ -46,6 +57,32 @@ release is named by its commit, and `make` still rebuilds release 1.0 from its o
 and flow, which the ECO leaves as they are.
 
 ## Targets and results
+
+The 1.6 GHz grade, from the whole sign-off runs of run fast-r01 (stage scripts of commit b2c21ee,
+with `--record`) and the project's own scripts on the same layouts. Power, drop and timing through
+the table macros rest on their typical-only view and are estimates at the top.
+
+| Target | Specification | Tile, 1.3 | Top, 1.3 |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| Core clock at SS, setup WNS | 625 ps, >= 0 | +9.4 ps | +15.5 ps |
+| Hold WNS (FF), both modes | >= 0 | +4.1 ps | +2.9 ps (delay word capture) |
+| Flat timing, both levels (own script) | >= 0 | | setup +9.4 ps (SS), hold +3.3 ps func and +3.9 ps shift (FF) |
+| Tightest class across a tile edge (flat, `runs/boundary_table_fast.rst`) | >= 0 | | every class met; tightest hold 9.8 ps (table write port) |
+| Throughput (testbench) | 48 samples/cycle (76.8 GS/s) | 48 | 48 |
+| Latency | <= 14 cycles, equal | 13 | 13 |
+| Static IR drop | 0.5% tile, 1.5% top | 0.35% | 1.36% (estimate) |
+| Power at the workload (TT), no goal | | 18.73 mW | 365.9 mW (estimate) |
+| SLVT share (own script) | <= 28% | 8.63% | 7.10% |
+| Utilization (own script, routed) | 68% tile, 62% top (+/- 3) | 68.31% | 64.22% |
+| Die area (locked goal) | <= 3,500 / 72,400 um2 | 3,467.6 um2 | 72,160.7 um2 |
+| Channels between tiles | <= 10 um | | as release 1.0 |
+| Misaligned inter-tile pins | 0 | | 0 of 4,974 |
+| Insertion delay to every flop (flat) | <= 650 ps | | 357.3 to 433.3 ps (SS), 230.8 to 280.0 ps (FF) |
+| Outline, pins, pin order | release 1.0's | equal (LEF byte for byte) | equal (LEF byte for byte) |
+| Cells at synthesis | | 12,712 | 7,724 (all levels 210,069) |
+
+The figures of releases 1.0 to 1.2 follow.
 
 Figures are from the whole sign-off runs of the tile (tile-r05, layout commit e6b601c) and of the
 ECO top (eco-r01, ECO script of commit 753b133 on the top of top-r06, layout commit 90b4f05),
@@ -95,6 +132,17 @@ timing with the reference register chosen on arrivals rounded to 0.1 ps (commit 
 | Static IR drop | 0.5% tile | 0.39% | as release 1.1 |
 
 ## Closed and open
+
+The 1.6 GHz grade's tile and top (release 1.3) pass the whole sign-off of `signoff` with their
+own configurations, which include the grade's locked limits. The project's own scripts pass on
+the grade's top as on release 1.1's: flat timing at SS and FF in both modes with a boundary table
+of the grade's own, scan shift through every chain, the four-state reset check of the final
+netlists, equivalence of both final netlists, the floorplan checks, the pin orders of release 1.0
+and alignment. The grade's plan was reviewed before its first run (review table, section 1.6 GHz
+grade, GR-1 to GR-11). Its layout timing reads each corner in a session of its own, and its
+repairing stages read the fast RVT library with the XOR2 and XNOR2 arcs that a session of both
+corners drops folded into their conditional siblings (`make xor-arcs` measures the effect; no
+figure of releases 1.0 to 1.2 moved).
 
 The tile, the top of release 1.0 and its ECO pass the whole sign-off of `signoff`, the machine's
 sign-off command, which the project needs. The ECO's own configuration includes the top's locked
@@ -146,9 +194,17 @@ Open and known weak points:
   reached are not checked. On the ECO's layout two more draws (`--seed` 11 and 22, `--only drc`)
   passed besides its own run's.
 - Every figure through the table macros is an estimate, since the macros have a typical-only view.
-- The layout's own final timing report loads both corners in one session, and its FF figures read
-  a few ps off one corner alone (review finding CL-5); sign-off, flat timing and the hand-off
-  read-back load one corner a session.
+- The layout's own final timing report of releases 1.0 to 1.2 loads both corners in one session,
+  and its FF figures read a few ps off one corner alone (review finding CL-5); sign-off, flat
+  timing, the hand-off read-back and the grade's layout timing load one corner a session.
+- The grade's hold is thinner than release 1.1's: +2.9 ps at sign-off at the top, on the delay
+  word capture from `dly_word`, whose setup was under the 12 ps that hold repair keeps in hand
+  while the top was repaired (review finding GR-3), and +4.1 ps in the tile, on a `scan_in` port
+  path. Flat timing reads +3.3 ps. Neither was mended; a hold ECO on the routed top would need a
+  new sign-off.
+- Releases 1.0 to 1.2 still read the kit's fast RVT library in sessions of both corners, which
+  drops the unconditional XOR2 and XNOR2 arcs. On their layouts no figure and no decision depended
+  on them (plan, section 1.6 GHz grade), and they are kept so that they rebuild byte for byte.
 - The ECO is not given an early sign-off: it places nothing, and starts from a routed layout. The
   same holds for release 1.2's recovery stage, which resizes cells in place.
 - The testbench run `sat_before_word` strobes with ROWS_M1 = 0, where every slot starts a pass, so
@@ -169,18 +225,28 @@ layout's own worst slack within 1 ps. The integration notes also set the top's L
 the port budgets. The pin orders are committed in `doc/pins/` and checked against the layouts by
 `make check-pin-orders`.
 
+Release 1.3 is `fjc_tile_fast` and `fjc_top_fast`, under the levels' own design names, with
+`CHANGES.txt` against release 1.0. The block's abstract and both levels' pin orders must equal
+release 1.0's, and the hand-off hands off the pin orders written from each later release's own
+layout, so that the comparison judges the layout. `make handoff` also holds every hand-off file of
+releases 1.0 to 1.2 to the checksums of release 1.2's clean-clone run (`eco/handoff-1.2.sha256`,
+the SPEF aside, whose header carries the date), so that a change of a shared script cannot move an
+earlier release unseen.
+
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`): the reference models of both releases, the tests
 of the project's check scripts, the benches through the sign-off command's lock, design, bench and
-coverage checks (the tile, the top, the ECO top and release 1.2's tile and top) and its mutants
-(tile and top), both levels through routing to GDS, the ECO stage and the tile's power recovery
-after them, early sign-off on the placed layouts, the
-project's own floorplan checks, the pin orders, and equivalence of the final netlists. `make
-signoff` rebuilds every level, the ECO and release 1.2, runs the whole sign-off of the tile, the
-top, the ECO top and release 1.2's tile and top, and then the project's own scripts on each top (`make own`: floorplan
+coverage checks (the tile, the top, the ECO top, release 1.2's tile and top and the grade's tile
+and top) and its mutants (tile and top), both levels through routing to GDS, the ECO stage and the
+tile's power recovery after them, the grade's synthesis and layout of both levels through routing
+and views, early sign-off on the placed layouts of both grades, the project's own floorplan
+checks, the pin orders, and equivalence of the final netlists. `make signoff` rebuilds every
+level, runs the whole sign-off of the tile, the top, the ECO top, release 1.2's tile and top and
+the grade's tile and top, and then the project's own scripts on each top (`make own`: floorplan
 checks, flat timing and its boundary table, scan shift and reset simulation, equivalence and pin
-orders); it fails if any of them fails. `make release` runs the same with the sign-off command's
+orders); it fails if any of them fails. CI runs the mutants of release 1.0's tile and top; the
+grade's run in its whole sign-off (`make signoff`). `make release` runs the same with the sign-off command's
 release bars (`--release`), and then `make handoff`. `build/` should be a link to a folder outside
 the checkout.
 
