@@ -29,6 +29,7 @@ help:
 	@echo "make fjc_tile_lp-final | fjc_top_lp-final | checks-lp | flat-lp | check-margins-lp | check-pin-orders-lp"
 	@echo "make power-breakdown"
 	@echo "make fjc_tile_fast-final | fjc_top_fast-final | checks-fast | flat-fast | boundary-table-fast | check-pin-orders-fast"
+	@echo "make grade-timing | xor-arcs | budgets-table-fast | readme-picture-fast"
 
 # REFERENCE MODEL
 # The model of release 1.0 and that of release 1.1 (build/eco/model) are tested alike.
@@ -488,8 +489,7 @@ BUDGETS_TABLE_FAST := doc/budgets_table_1.3.rst
 budgets-table-fast: $(call budgets_inputs,fjc_top_fast)
 	$(call liberty_budgets,fjc_top_fast) --grade 1.6 --out $(BUDGETS_TABLE_FAST)
 
-# $(1) level, $(2) the design's name, $(3) the pin order if not the committed one: a later release
-# hands off the order written from its own layout, so that the comparisons below judge the layout.
+# $(1) level, $(2) the design's name
 define collect_handoff
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(2).gds
@@ -497,8 +497,14 @@ cp build/$(1)/final.v $(HANDOFF)/$(1)/$(2).v
 cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(2).spef
 cp build/$(1)/views/$(2).lef $(foreach corner,ss tt ff,build/$(1)/views/$(2)_$(corner).lib) $(HANDOFF)/$(1)/
 $(foreach case,$(HANDOFF_CASES),cp $(HANDOFF_SDC)/$(1)_$(case).sdc $(HANDOFF)/$(1)/$(2)_$(case).sdc;)
-cp $(or $(3),$(PIN_ORDERS)/$(2)_pins.csv) $(HANDOFF)/$(1)/$(2)_pins.csv
+cp $(PIN_ORDERS)/$(2)_pins.csv $(HANDOFF)/$(1)/
 endef
+
+# Each later release's pin order as written from its own layout, against release 1.0's committed
+# order. The first line names the layout that a file was written from, so it is left out.
+# $(1) level, $(2) the design's name
+same_pin_order = cmp <(tail -n +2 build/pin_orders/$(1)_pins.csv) <(tail -n +2 $(PIN_ORDERS)/$(2)_pins.csv) \
+  || { echo "the pin order of $(1) differs from release 1.0's"; exit 1; }
 
 # $(1) earlier release's folder, $(2) later release's folder
 define changes
@@ -511,21 +517,25 @@ handoff: check-pin-orders check-pin-orders-lp check-pin-orders-fast handoff-sdc 
   $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level)))
 	$(call collect_handoff,fjc_tile,fjc_tile)
 	$(call collect_handoff,fjc_top,fjc_top)
-	$(call collect_handoff,fjc_top_eco,fjc_top,build/pin_orders/fjc_top_eco_pins.csv)
-	$(call collect_handoff,fjc_tile_lp,fjc_tile,build/pin_orders/fjc_tile_lp_pins.csv)
-	$(call collect_handoff,fjc_top_lp,fjc_top,build/pin_orders/fjc_top_lp_pins.csv)
-	$(call collect_handoff,fjc_tile_fast,fjc_tile,build/pin_orders/fjc_tile_fast_pins.csv)
-	$(call collect_handoff,fjc_top_fast,fjc_top,build/pin_orders/fjc_top_fast_pins.csv)
+	$(call collect_handoff,fjc_top_eco,fjc_top)
+	$(call collect_handoff,fjc_tile_lp,fjc_tile)
+	$(call collect_handoff,fjc_top_lp,fjc_top)
+	$(call collect_handoff,fjc_tile_fast,fjc_tile)
+	$(call collect_handoff,fjc_top_fast,fjc_top)
 	$(call changes,fjc_top,fjc_top_eco)
 	$(call changes,fjc_tile,fjc_tile_lp)
 	$(call changes,fjc_top_eco,fjc_top_lp)
 	$(call changes,fjc_tile,fjc_tile_fast)
 	$(call changes,fjc_top,fjc_top_fast)
-	cd $(HANDOFF) && cmp fjc_top/fjc_top.lef fjc_top_eco/fjc_top.lef && cmp fjc_top/fjc_top_pins.csv fjc_top_eco/fjc_top_pins.csv
-	cd $(HANDOFF) && cmp fjc_tile/fjc_tile.lef fjc_tile_lp/fjc_tile.lef && cmp fjc_tile/fjc_tile_pins.csv fjc_tile_lp/fjc_tile_pins.csv
-	cd $(HANDOFF) && cmp fjc_top_eco/fjc_top.lef fjc_top_lp/fjc_top.lef && cmp fjc_top_eco/fjc_top_pins.csv fjc_top_lp/fjc_top_pins.csv
-	cd $(HANDOFF) && cmp fjc_top/fjc_top.lef fjc_top_fast/fjc_top.lef && cmp fjc_top/fjc_top_pins.csv fjc_top_fast/fjc_top_pins.csv
-	cd $(HANDOFF) && cmp fjc_tile/fjc_tile_pins.csv fjc_tile_fast/fjc_tile_pins.csv
+	cd $(HANDOFF) && cmp fjc_top/fjc_top.lef fjc_top_eco/fjc_top.lef
+	cd $(HANDOFF) && cmp fjc_tile/fjc_tile.lef fjc_tile_lp/fjc_tile.lef
+	cd $(HANDOFF) && cmp fjc_top_eco/fjc_top.lef fjc_top_lp/fjc_top.lef
+	cd $(HANDOFF) && cmp fjc_top/fjc_top.lef fjc_top_fast/fjc_top.lef
+	$(call same_pin_order,fjc_top_eco,fjc_top)
+	$(call same_pin_order,fjc_tile_lp,fjc_tile)
+	$(call same_pin_order,fjc_top_lp,fjc_top)
+	$(call same_pin_order,fjc_tile_fast,fjc_tile)
+	$(call same_pin_order,fjc_top_fast,fjc_top)
 	cd $(HANDOFF) && sha256sum --check --strict --quiet $(CURDIR)/$(HANDOFF_1_2) \
 	  || { echo "the hand-off of releases 1.0 to 1.2 differs from release 1.2's"; exit 1; }
 	for level in $(HANDOFF_LEVELS); do (cd $(HANDOFF)/$$level && sha256sum * > MANIFEST.sha256) || exit 1; done

@@ -627,6 +627,8 @@ timing stage were revised before run fast-r01.
      - medium
      - ``make handoff`` checks every hand-off file of releases 1.0 to 1.2
        against the checksums of release 1.2's clean-clone run (SPEF aside).
+       Seen to fail on a copy of the tile's hand-off with its netlist
+       changed.
      - make handoff
      - fixed
    * - GR-8
@@ -656,7 +658,10 @@ timing stage were revised before run fast-r01.
      - The hand-off's pin order comparisons compared the committed file
        with itself, since every level copied it.
      - low
-     - A later release hands off the order written from its own layout.
+     - The hand-off compares the order written from each later release's
+       own layout, less its first line, which names the DEF, with release
+       1.0's committed order. Seen to fail on the grade top's order with
+       one pin's layer changed.
      - make handoff
      - fixed
 
