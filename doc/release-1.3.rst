@@ -2,7 +2,7 @@
 Plumbago-FJC release 1.3
 ========================
 
-Release 1.3 is the 1.6 GHz grade of the block: the core clock at 625 ps, 48
+Release 1.3 is commit ccbcfb6. It is the 1.6 GHz grade of the block: the core clock at 625 ps, 48
 samples a cycle, 76.8 GS/s. Function, outline, pins and pin order are those
 of release 1.1, so the grade drops into the same floorplan. Both levels were
 laid out again from synthesis at 625 ps by the levels' own stage scripts,
@@ -67,7 +67,8 @@ Checksums
 =========
 
 From the working checkout's hand-off (``make handoff``, generated, copied
-here), the SPEF left out, since its header carries the date.
+here), the SPEF left out, since its header carries the date. The clean-clone
+run of ccbcfb6 gave the same files (run record release-1.3).
 ``fjc_tile_fast``::
 
     06363e40a399ab1083c2fc74115db845a841c83eb8ab8590355e71ca8894df43  fjc_tile.gds

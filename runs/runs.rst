@@ -100,3 +100,9 @@ patched sources make signoff did not yet build.
   levels' own stage scripts and the grade's constraints. SIGNOFF PASS at both levels on the first
   run; the thinnest margin is the top's hold into the delay word capture, +2.9 ps (record
   fast-r01).
+
+Release 1.3 (commit ccbcfb6): a clean clone ran ``make release`` in one piece in 139 minutes,
+SIGNOFF PASS with the release bars for fjc_tile, fjc_top, fjc_top_eco, fjc_tile_fast and
+fjc_top_fast, SIGNOFF OPEN for fjc_tile_lp and fjc_top_lp on their power goals and the top's levels
+row, every own script and the hand-off passed, and every sign-off figure equalled the working
+checkout's (record release-1.3).

@@ -22,8 +22,14 @@ pins and pin order, so that it drops into the same floorplan. Both levels are la
 synthesis at 625 ps by the same stage scripts, with the grade's constraints and settings
 (`fjc_tile_fast`, `fjc_top_fast`; plan, section 1.6 GHz grade). The first run after the plan's
 review (run fast-r01) passed the whole sign-off at both levels, and every own script passes on the
-grade's top. Its release note is `doc/release-1.3.rst`. The grade's figures are in the first table
-below.
+grade's top. Release 1.3 is commit ccbcfb6, and its release note is `doc/release-1.3.rst`. A clean
+clone of ccbcfb6 ran `make release` in one piece (139 minutes on 15 cores): SIGNOFF PASS with the
+release bars for the tile, the top, the ECO top and the grade's tile and top, SIGNOFF OPEN for
+release 1.2's tile and top on their power goals and the top's levels row only, every own script on
+the four tops, and `make handoff` with its read-back and the check of releases 1.0 to 1.2 against
+release 1.2's checksums; every sign-off figure equalled the working checkout's (run record
+`runs/release-1.3.rst`). A clean clone of the same commit passed `.ci/run` in 22.6 minutes. The
+commits after ccbcfb6 add only these records. The grade's figures are in the first table below.
 
 ![Routed top of the 1.6 GHz grade (run fast-r01)](doc/fjc_top_fast_layout.png)
 
@@ -38,7 +44,9 @@ is `doc/release-1.2.rst`. A clean clone of b482751 ran `make release` in one pie
 15 cores): SIGNOFF PASS for releases 1.0 and 1.1 with the release bars, SIGNOFF OPEN for release
 1.2's tile and top on the items below, every own script on the three tops, and `make handoff`
 with its read-back; every sign-off figure equalled the working checkout's (run record
-`runs/release-1.2.rst`). The commits after b482751 add only records and document wording.
+`runs/release-1.2.rst`). The commits after b482751 up to 3e7c288 add only records and document
+wording; the later ones are release 1.3's, and `make handoff` holds release 1.2's files to its
+checksums.
 
 Release 1.1 sets STATUS.SAT_SEEN for table entries that saturate the delay on their own before
 the first delay word (Plumbago-FJC interface, section Registers). It is made as it would be after
