@@ -10,7 +10,7 @@ PYTHON ?= python3
 # constraints of its own. Its layout settings (layout_env_<level>) go to every stage, and the
 # files that they name (layout_inputs_<level>) into every stage's key.
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-base_level = $(patsubst %_fast,%,$(patsubst %_rvt,%,$(patsubst %_lp,%,$(patsubst %_eco,%,$(1)))))
+base_level = $(patsubst %_long,%,$(patsubst %_fast,%,$(patsubst %_rvt,%,$(patsubst %_lp,%,$(patsubst %_eco,%,$(1))))))
 sdc_level = $(call base_level,$(1))$(if $(filter %_fast,$(1)),_fast)
 layout_dir = flow/$(patsubst fjc_%,%,$(call base_level,$(1)))
 layout_sdc = constraints/$(call sdc_level,$(1))_func.sdc

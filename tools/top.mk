@@ -61,9 +61,10 @@ endef
 $(eval $(call top_layout_keys,fjc_top,$(top_tile_views),$(top_tile_done)))
 
 # TOP VIEWS
-# These stand in for the generic view keys of flow.mk, for the top and its ECO. Each corner's
+# These stand in for the generic view keys of flow.mk, for the top, its ECO and the long-table
+# derivative. Each corner's
 # model of the top reads the tile's model of that corner, so the tile's views go into the keys.
-top_levels := fjc_top fjc_top_eco
+top_levels := fjc_top fjc_top_eco fjc_top_long
 
 # $(1) level, $(2) the tile's views that it reads, $(3) their markers
 define top_view_keys
