@@ -14,10 +14,11 @@ include tools/sim.mk
 include tools/eco.mk
 include tools/lp.mk
 include tools/fast.mk
+include tools/long.mk
 
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
-.PHONY: readme-picture help model eco-sources bench mutants layout place early checks check-scripts eq ci signoff views \
+.PHONY: readme-picture help model eco-sources long-sources bench mutants layout place early checks check-scripts eq ci signoff views \
   flat flat-eco own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table check-boundary-table-eco \
   budgets-table check-budgets-table release checks-lp flat-lp check-margins-lp check-pin-orders-lp power-breakdown budgets-table-lp \
   checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs grade-timing readme-picture-fast
@@ -71,6 +72,21 @@ build/eco/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv mod
 	@touch $@
 
 eco-sources: build/eco/applied
+
+# LONG-TABLE DERIVATIVE SOURCES
+# The derivative's RTL, testbench and model are release 1.1's with the patches in long/, one
+# for each changed file, applied to a copy under build/long.
+LONG_PATCHES := $(sort $(wildcard long/*.patch))
+
+build/long/applied: build/eco/applied $(LONG_PATCHES)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r build/eco/rtl build/eco/tb build/eco/model $(@D)/
+	@for patch in $(LONG_PATCHES); do \
+	  patch --quiet --forward --no-backup-if-mismatch -d $(@D) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+long-sources: build/long/applied
 
 # The ECO is made on release 1.0 as it was handed off. Its start is the layout that make
 # rebuilds, so the rebuilt layout, netlist and abstract of both levels are held to the
@@ -147,6 +163,15 @@ GRADE_STAGES := 2_floorplan 3_pdn 4_scan 5_place 6_cts 7_global_route 8_route 9_
 $(foreach level,$(GRADE_LEVELS),$(eval layout_env_$(level) := FOLDED_LIBS=$(FOLDED_LIBS) SINGLE_CORNER_TIMING=1))
 $(foreach level,$(GRADE_LEVELS),$(eval layout_inputs_$(level) := $(FOLDED_FF_LIBS)))
 $(foreach level,$(GRADE_LEVELS),$(foreach stage,$(GRADE_STAGES),build/$(level)/$(stage).key)): $(FOLDED_FF_LIBS)
+
+# LONG-TABLE DERIVATIVE SETTINGS
+# The derivative's top is laid out with the grade's library settings (folded fast RVT arcs in
+# the two-corner stages, layout timing one corner a session) and two table banks, which the
+# floorplan reads (plan, section Long-table derivative).
+LONG_STAGES := $(GRADE_STAGES)
+layout_env_fjc_top_long := FOLDED_LIBS=$(FOLDED_LIBS) SINGLE_CORNER_TIMING=1 TABLE_BANKS=2
+layout_inputs_fjc_top_long := $(FOLDED_FF_LIBS)
+$(foreach stage,$(LONG_STAGES),build/fjc_top_long/$(stage).key): $(FOLDED_FF_LIBS)
 
 # FAST-CORNER ARCS OF THE RVT XOR CELLS
 # For a final layout, the fast corner timed alone and together with the slow one, and the hold

@@ -554,6 +554,111 @@ Requests that meet
      - As Resets gives: the transfer is dropped and the configuration is sent
        again.
 
+Long-table derivative
+=====================
+
+``fjc_top_long`` is a derivative of the block for receivers whose measured
+jitter pattern is longer. Its table holds 256 rows, so a sequence can be up
+to 12,288 samples. Everything that this note gives for the block holds for the
+derivative as well, with the differences below. The ports, their names and
+widths, the function, the timing at the ports (LATENCY 13, DLY_LEAD 7,
+SYNC_LEAD 10), the resets and the crossing times are those of release 1.1.
+
+Normal operation
+----------------
+
+Software loads a sequence of 1 to 256 rows through TBL_INDEX and TBL_DATA,
+writes ROWS_M1 and JITTER_EN, waits for BUSY to read 0 and strobes. The
+sequence then runs from row 0 to row ROWS_M1 and wraps, as Jitter sequence
+gives. A measured sequence of period P is loaded unrolled to the least common
+multiple of P and 48. Periods whose multiple exceeds 12,288 samples are not
+supported.
+
+Registers
+---------
+
+Only these fields differ from the block's register map. The address map is
+the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 12 9 20 10 40
+
+   * - Offset
+     - Name
+     - Access
+     - Field
+     - Reset
+     - Meaning
+   * - 0x000
+     - ID
+     - RO
+     - [31:0]
+     - 0x464A4302
+     - Identification of the long-table derivative. Writes are ignored.
+   * - 0x008
+     - SEQ_LEN
+     - RW
+     - [7:0] ROWS_M1
+     - 0
+     - Sequence length in rows, minus one (1 to 256 rows)
+   * - 0x010
+     - TBL_INDEX
+     - RW
+     - [13:6] ROW
+     - 0
+     - Table row, 0 to 255
+
+TBL_DATA advances the index as in the block, and wraps to row 0 entry 0
+after row 255 entry 47. A TBL_INDEX write with ENTRY above 47 is ignored and
+ends with PSLVERR, as in the block. Bit 7 of SEQ_LEN and bit 13 of TBL_INDEX,
+reserved in the block, are read and written here.
+
+Table banks
+-----------
+
+The table is two banks of 128 rows. Rows 0 to 127 are bank 0, and rows 128
+to 255 are bank 1. A slot reads only the bank of its row, so a pass of more
+than 128 rows reads bank 0 and then bank 1. The bank changes nothing that is
+seen at the ports: every slot takes its row with the block's latency and
+leads.
+
+Requests that meet
+------------------
+
+The block's table (section Requests that meet) holds, and these cases are
+added or restated for two banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A TBL_DATA write to the row being read
+     - As in the block: each entry of that read has its old or its new value,
+       and the order is free. The other entries of the row are not affected.
+   * - A TBL_DATA write to another row of the bank being read
+     - The read is not affected, and the write takes effect.
+   * - A TBL_DATA write to the bank that is not being read
+     - The read is not affected, and the write takes effect. A later pass that
+       reads the row gets the new value.
+   * - TBL_DATA writes past row 127 or row 255
+     - The index goes on from row 127 to row 128 of bank 1, and wraps from row
+       255 entry 47 to row 0 entry 0.
+   * - A configuration change from at most 128 rows to more
+     - As any configuration change: the pass in force wraps at its own
+       ROWS_M1, and the first pass that takes the new value reads on into
+       bank 1.
+   * - A configuration change from more than 128 rows to at most 128
+     - The pass in force runs to its own last row, in bank 1, and the next
+       pass stays in bank 0.
+   * - A strobe while a row of bank 0 or of bank 1 is read
+     - The same as in the block: slot t + SYNC_LEAD gets row 0, of bank 0,
+       whatever row it would have had, and STROBE_SEEN is set.
+   * - A strobe on the last row of a 256-row pass
+     - The same as the wrap: one restart, and STROBE_SEEN is set.
+
 Tile ports
 ==========
 

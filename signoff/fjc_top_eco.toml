@@ -1,4 +1,4 @@
-include = ["signoff/fjc_top.limits.toml", "signoff/fjc_top_timing.toml", "signoff/fjc_top_shared.toml"]
+include = ["signoff/fjc_top.limits.toml", "signoff/fjc_top_timing.toml", "signoff/fjc_top_shared.toml", "signoff/fjc_top_apb.toml"]
 design = "designs/fjc_top_eco.json"
 
 [vars]

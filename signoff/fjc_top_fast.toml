@@ -1,4 +1,4 @@
-include = ["signoff/fjc_top_fast.limits.toml", "signoff/fjc_top_fast_timing.toml", "signoff/fjc_top_shared.toml"]
+include = ["signoff/fjc_top_fast.limits.toml", "signoff/fjc_top_fast_timing.toml", "signoff/fjc_top_shared.toml", "signoff/fjc_top_apb.toml"]
 design = "designs/fjc_top_fast.json"
 
 [vars]
