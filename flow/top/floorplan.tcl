@@ -87,6 +87,69 @@ set width_for_cells [expr {(($cell_area + $scan_growth) / $utilization + $macro_
 set width_for_macros [expr {$macro_row_width + 2 * $halo}]
 set region_width [on_grid [expr {max($width_for_cells, $width_for_macros)}]]
 
+# LONG-TABLE DERIVATIVE
+# Sixteen macros stand as rows of six, four and six. Bank 0's and bank 1's macro m face each
+# other as a pair (MY beside R0) across a shared pin channel, and the pairs stand back to back.
+# The M7 straps keep their place over the tile columns, so the region's width sets their phase
+# at the macros, and no strap may cross the end of a macro's supply bars (see the grid stage).
+# For each width on the origin grid, from the narrowest that the pairs allow, each pair takes
+# the first place from the west, and there the first channel, at which its four bar ends clear
+# the straps by the grid stage's 0.1 um plus half an M7 track for the strap's snap. The width
+# holds once the strip east of the pairs is as wide as the block's (5.464 um), which carries
+# the wires to tile 0's and tile 15's west pins and the pin of adc_valid.
+set banks [expr {[info exists ::env(TABLE_BANKS)] ? $::env(TABLE_BANKS) : 1}]
+if {$banks == 2} {
+  set macro_keepout [expr {16 * ($macro_width + 2 * $halo) * ($macro_height + $halo)}]
+  set width_for_cells [expr {(($cell_area + $scan_growth) / $utilization + $macro_keepout) / $die_height + $halo}]
+  set strip 5.464
+  set m7_pitch [expr {$column_pitch / 9}]
+  set m7_step [expr {23 * 0.064}]
+  set bar_clearance [expr {0.1 + 0.544 / 2 + 0.032}]
+
+  proc bars_clear {ends straps} {
+    foreach end $ends {
+      foreach strap $straps {
+        set distance [expr {fmod($end - $strap, $::m7_pitch)}]
+        if {$distance < 0} { set distance [expr {$distance + $::m7_pitch}] }
+        if {min($distance, $::m7_pitch - $distance) < $::bar_clearance} { return 0 }
+      }
+    }
+    return 1
+  }
+
+  set steps [expr {int(ceil((6 * $macro_width + 3 * $pin_channel + 2 * $back_gap + $strip) / $grid - 1e-6))}]
+  while 1 {
+    set region_width [expr {$steps * $grid}]
+    set channel_middle [expr {$region_width + $column_pitch - $column_channel / 2}]
+    set strap [expr {fmod($channel_middle - ($m7_step + 0.544) / 2, $m7_pitch)}]
+    set strap [expr {round(($strap - 0.016) / 0.064) * 0.064 + 0.016}]
+    set straps [list $strap [expr {$strap + $m7_step}]]
+    set pair_x {}
+    set west 0.0
+    foreach pair {0 1 2} {
+      set placed 0
+      while {!$placed && $west < $region_width} {
+        foreach wider {0 1 2 3} {
+          set east [expr {[on_step [expr {$west + $macro_width + $pin_channel - $phase}] 0.432] + $phase + $wider * 0.432}]
+          set ends [list [expr {$west + 0.048}] [expr {$west + $macro_width - 0.048}] \
+            [expr {$east + 0.048}] [expr {$east + $macro_width - 0.048}]]
+          if {[bars_clear $ends $straps]} {
+            lappend pair_x [list $west $east]
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} { set west [expr {$west + 0.432}] }
+      }
+      set west [on_step [expr {$east + $macro_width + $back_gap}] 0.432]
+    }
+    set macro_row_width [expr {[lindex $pair_x end 1] + $macro_width}]
+    if {[llength $pair_x] == 3 && $region_width - $macro_row_width >= $strip - 1e-6 && $region_width >= $width_for_cells} break
+    if {[incr steps] > 60} { error "no region width up to 60 grid steps holds the macro pairs" }
+  }
+  set width_for_macros [expr {$macro_row_width + $strip}]
+}
+
 # DIE
 set die_width [on_step [expr {$region_width + 7 * $column_pitch + $tile_width + $edge_strip}] 0.054]
 # The rows stop one row height short of the south and north edges. A rail on
@@ -116,17 +179,27 @@ foreach inst [$block getInsts] {
 # Macro m holds the entries of tiles 2m and 2m + 1. Macros 0 to 2 stand in the
 # south row, 5 to 7 in the north row, and 4 and 3 in the middle pair, each
 # beside the tile row that it serves. Every row stands on the M4 pitch, so that
-# the macros' pins meet tracks.
+# the macros' pins meet tracks. In the long-table derivative each of these
+# places holds the pair of bank 0's macro m (u_ram_m, MY) and bank 1's
+# (u_ram_(8+m), R0).
 set north_macro_y [expr {floor(($die_height - $macro_height) / 0.048) * 0.048}]
 set middle_macro_y [expr {floor(($die_height - $macro_height) / 2 / 0.048) * 0.048}]
 set macro_slots {0 {0 0.0} 1 {1 0.0} 2 {2 0.0} 4 {0 middle} 3 {1 middle} 5 {0 north} 6 {1 north} 7 {2 north}}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   regexp {u_ram_([0-9]+)} [$inst getName] -> index
-  lassign [dict get $macro_slots $index] slot row
+  lassign [dict get $macro_slots [expr {$index % 8}]] slot row
   set y [dict get [dict create 0.0 0.0 middle $middle_macro_y north $north_macro_y] $row]
-  $inst setOrient [lindex $macro_orient $slot]
-  $inst setLocation [expr {round([lindex $macro_x $slot] * $dbu)}] [expr {round($y * $dbu)}]
+  if {$banks == 2} {
+    set bank [expr {$index / 8}]
+    set x [lindex $pair_x $slot $bank]
+    set orient [lindex {MY R0} $bank]
+  } else {
+    set x [lindex $macro_x $slot]
+    set orient [lindex $macro_orient $slot]
+  }
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
   set margin [expr {round($halo * $dbu)}]
   odb::dbBox_create $inst $margin $margin $margin $margin
@@ -236,6 +309,10 @@ puts $report [format "region width %.3f um: %.3f for the cells at %.0f%%, %.3f f
 puts $report [format "tile %.3f x %.3f um, column pitch %.3f um, row pitch %.3f um" \
   $tile_width $tile_height $column_pitch $row_pitch]
 puts $report [format "channels %.3f um between columns, %.3f um between rows" $column_channel $central_channel]
+if {$banks == 2} {
+  puts $report [format "macro pairs at %s um, strap pair at %.3f um on a pitch of %.3f um, strip %.3f um" \
+    [join [lmap pair $pair_x {format "%.3f/%.3f" {*}$pair}] ", "] $strap $m7_pitch [expr {$region_width - $macro_row_width}]]
+}
 puts $report [format "die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 close $report
 
