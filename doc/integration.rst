@@ -316,6 +316,18 @@ fails if they do. The layout, netlist, parasitics and timing models change
 with the ECO's wiring, and the constraint files are written again on its
 layout. The tile's files are those of release 1.0.
 
+Release 1.2 is in ``fjc_tile_lp`` and ``fjc_top_lp`` and release 1.3 in
+``fjc_tile_fast`` and ``fjc_top_fast``, under the levels' own design names.
+Their ``CHANGES.txt`` compares release 1.2 with release 1.1 and release 1.3
+with release 1.0. The block's abstract must equal release 1.0's, and the pin
+order that ``make pin-orders`` writes from each later release's own layout
+must equal release 1.0's committed file, the first line, which names the
+layout, aside. Each folder carries the committed pin order. ``make handoff``
+also holds every file of releases 1.0 to 1.2 to the checksums of release
+1.2's clean-clone run (``eco/handoff-1.2.sha256``), the SPEF aside, since its
+header carries the date, so that a change of a shared script cannot move an
+earlier release unseen.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70

@@ -13,7 +13,7 @@ The change is made on release 1.0 (commit 0b01354) as it would be after
 tape-out. The release 1.0 RTL, testbench, model and flow stay as they are, so
 ``make`` still rebuilds release 1.0, and the rebuilt layout must match its
 hand-off checksums. The RTL, testbench and model changes are patches in
-``eco/``. The layout change is ``flow/top/eco.tcl``, a metal-only ECO on the
+``eco/``, which make applies to a copy under ``build/eco``. The layout change is ``flow/top/eco.tcl``, a metal-only ECO on the
 routed top (Plumbago-FJC plan, section Release 1.1 ECO).
 
 The ECO
@@ -37,7 +37,15 @@ nets routed again                   8       at most 13
 ==================================  ======  ==================
 
 Ports, pins, pin order, outline, clock tree, placement and base layers are
-unchanged against the release 1.0 layout.
+unchanged against the release 1.0 layout. Sign-off times 28,062 endpoints
+against release 1.0's 28,066, since the D inputs of the two abandoned
+registers are tied.
+
+The ECO's plan was reviewed (review table, section Release 1.1), and its four
+findings were fixed before the sign-off. The reference model follows the new
+rule, the rebuilt release 1.0 must match its hand-off checksums before the
+ECO starts from it, the ECO script stops on a register mapping whose tie
+level it cannot know, and the nets-rerouted goal follows a corrected count.
 
 Sign-off
 ========
@@ -68,14 +76,24 @@ top with its own configuration (run eco-r01; the tile is run tile-r05):
      - 16.81 mW
      - 331.6 mW (estimate)
 
+The ECO's own configuration includes the top's locked limits, holds the
+release 1.0 layout frozen and bounds the ECO's figures by the goals of its
+plan. Its netlist is proved equal to the patched RTL, resynthesized.
+
 Flat timing of the tile and the ECO top gives setup +8.7 ps at SS and hold
-+6.5 ps at FF, and the same boundary table as release 1.0. The patched
++6.5 ps at FF, and the same boundary table as release 1.0. With the
+reference rule of release 1.2 (commit 66f03b5) flat timing reads setup +8.8
+ps, and the tightest classes across a tile edge are the wrap registers of
+tile 0 (hold +22.6 ps at FF, shift) and the core reset broadcast (setup +64.7
+ps at SS). The patched
 testbench's twelve runs pass on the patched RTL and on the ECO's netlists;
 coverage is 100% of lines and branches, and the mutant check catches 30 of 30
 and 20 of 20 in control logic. A clean clone of the release commit passed ``make
-release`` (run record release-1.1): SIGNOFF PASS for the tile, the top and
-the ECO top with the release bars, every own script on the top and the ECO
-top, and the hand-off with its read-back.
+release`` in one piece, in 58 minutes on 15 cores (run record release-1.1):
+SIGNOFF PASS for the tile, the top and the ECO top with the release bars,
+every own script on the top and the ECO top, and the hand-off with its
+read-back. Every sign-off figure equalled the working checkout's, and the
+commits after 35f7454 add only the release's records.
 
 Hand-off
 ========
@@ -122,7 +140,13 @@ Known limitations
 - Hold at the top is 6.5 ps at FF, on a scan link between two table
   registers.
 - The sign-off deck checks 154 of the top's 770 windows a run; the windows
-  that no draw reached are not checked.
+  that no draw reached are not checked. On the ECO's layout two more draws
+  (``--seed`` 11 and 22, ``--only drc``) passed besides the run's own.
+- The ECO has no early sign-off, since it places nothing and starts from a
+  routed layout.
+- The testbench run ``sat_before_word`` strobes with ROWS_M1 = 0, where every
+  slot starts a pass, so the flag is set before the strobe and the strobe's
+  bound holds without deciding it (review table, EC-9).
 - The two abandoned registers still take the clock, so they cost their clock
   pins' power. Their D inputs are constant, so the stuck-at faults of the
   five abandoned cells cannot be tested.

@@ -55,7 +55,8 @@ the tree charges, is out of reach of any physical measure.
 Two other attempts missed the margins and were not kept: the clock leaves
 made smaller (run lp-r02, 1.0 ps of hold lost at FF once routed) and a
 rebuild from the placed tile with every cell RVT first (run lp-r03, setup
-+7.2 ps and hold +6.8 ps).
++7.2 ps and hold +6.8 ps). The recovery plan was reviewed before its first
+run (review table, section Release 1.2).
 
 Sign-off
 ========
@@ -77,6 +78,16 @@ Everything else passed in both runs. The open items, in ``signoff/pending``:
   figure;
 - the top's levels check, which takes the tile's OPEN run as open.
 
+While these rows stand, ``make release`` runs release 1.2's levels without
+the release bars, which would fail them on the open items. Releases 1.0 and
+1.1 keep the bars. A clean clone of b482751 ran ``make release`` in one
+piece, in 92 minutes on 15 cores: SIGNOFF PASS for releases 1.0 and 1.1 with
+the release bars, SIGNOFF OPEN for release 1.2's tile and top on the items
+above, every own script on the three tops, and ``make handoff`` with its
+read-back. Every sign-off figure equalled the working checkout's (run record
+release-1.2). The commits after b482751 up to 3e7c288 add only records and
+document wording.
+
 The top's configuration has no frozen table. The frozen check compares a
 changed layout with its start, and release 1.2 does not change the top's
 layout, so there is nothing for it to judge. The project's own checks
@@ -87,10 +98,12 @@ configuration asked for the frozen check, and three ``tool:`` rows stood in
 
 The tile's frozen check against release 1.0 passed: ports, pins, pin order,
 outline, clock tree, logic and placement unchanged but for the 82 removed
-hold buffers; 4,479 cells resized, none added or moved.
+hold buffers; 4,479 cells resized, none added or moved, against goals of at
+most 9,332 resized, 719 removed, 5,946 added and none moved.
 
 The project's own scripts pass on the top of release 1.2 as on release
-1.1's: flat timing at SS and FF in both modes, held to release 1.1's worst
+1.1's: flat timing at SS and FF in both modes, held by ``make
+check-margins-lp`` to release 1.1's worst
 setup (+8.8 ps), worst hold (+6.5 ps) and tightest boundary class (hold
 +12.5 ps into the table's write port, and +22.6 ps on tile 0's wrap registers
 across a tile edge), scan shift through every chain, the four-state reset
@@ -168,6 +181,8 @@ Known limitations
   figure follows from it.
 - The clock tree above the leaves and the 3,039 cells on port paths were not
   worked on, so that the frozen top keeps its timing.
+- The recovery stage has no early sign-off, since it resizes cells in place
+  on a routed layout.
 - Figures through the table macros, the block's power among them, are
   estimates from their typical-only view.
 - The limitations of release 1.1 stand (Plumbago-FJC release 1.1, section

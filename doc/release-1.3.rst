@@ -7,7 +7,15 @@ samples a cycle, 76.8 GS/s. Function, outline, pins and pin order are those
 of release 1.1, so the grade drops into the same floorplan. Both levels were
 laid out again from synthesis at 625 ps by the levels' own stage scripts,
 with the grade's constraints and settings (Plumbago-FJC plan, section 1.6 GHz
-grade). The levels are ``fjc_tile_fast`` and ``fjc_top_fast``.
+grade). The levels are ``fjc_tile_fast`` and ``fjc_top_fast``. The grade's
+plan was reviewed before its first run (review table, section 1.6 GHz grade,
+GR-1 to GR-11), and that run, fast-r01, passed the whole sign-off at both
+levels.
+
+.. figure:: fjc_top_fast_layout.png
+   :width: 600px
+
+   The routed top of the grade (run fast-r01, ``make readme-picture-fast``).
 
 What the grade changes
 ======================
@@ -21,10 +29,14 @@ What the grade changes
   249 ps in and 368 ps out, ``adc_data`` 394 ps in, ``out_data`` 427 ps out,
   broadcasts 369 ps in, ``scan_in`` 424 ps in and ``scan_out`` 193 ps out.
 - Synthesis at 625 ps, which took the adders of the subfilter and the Horner
-  steps to faster structures for 0.8% more cell area.
+  steps to faster structures for 0.8% more cell area. It gave 12,712 cells in
+  the tile and 7,724 in the top, and the block holds 210,069 cells in all
+  levels (run fast-r01).
 - The repairing stages read the fast RVT library with its unconditional
   XOR2 and XNOR2 arcs folded into the conditional ones, since a session of
   both corners drops them, and the layout timing reads one corner a session.
+  ``make xor-arcs`` measures the effect. No figure of releases 1.0 to 1.2
+  moved.
 
 The RTL, the testbench and the reference model are release 1.1's. No
 retiming was needed.
@@ -46,12 +58,26 @@ Utilization, SLVT (own scripts)     68.31%, 8.63%        64.22%, 7.10%
 ==================================  ===================  ===================
 
 The project's own scripts pass on the grade's top: flat timing at SS and FF
-in both modes (worst setup +9.4 ps, worst hold +3.3 ps), every class across
-the tile boundaries (``runs/boundary_table_fast.rst``), insertion delay of
-357.3 to 433.3 ps at SS, scan shift through every chain, the four-state
+in both modes (worst setup +9.4 ps, worst hold +3.3 ps functional and +3.9
+ps in shift), every class across the tile boundaries
+(``runs/boundary_table_fast.rst``, the tightest a hold of 9.8 ps into the
+table's write port), insertion delay of 357.3 to 433.3 ps at SS and 230.8 to
+280.0 ps at FF, scan shift through every chain, the four-state
 reset check, equivalence of both final netlists with the RTL, the floorplan
 checks, the pin orders of release 1.0 and alignment. The grade top's views
-against the port budgets are in ``doc/budgets_table_1.3.rst``.
+against the port budgets are in ``doc/budgets_table_1.3.rst``. The
+testbench measures 48 samples a cycle (76.8 GS/s) and a latency of 13
+cycles.
+
+A clean clone of ccbcfb6 ran ``make release`` in one piece, in 139 minutes on
+15 cores: SIGNOFF PASS with the release bars for the tile, the top, the ECO
+top and the grade's tile and top, SIGNOFF OPEN for release 1.2's tile and top
+on their power goals and the top's levels check only, every own script on
+the four tops, and ``make handoff`` with its read-back and the check of
+releases 1.0 to 1.2 against release 1.2's checksums. Every sign-off figure
+equalled the working checkout's (run record release-1.3). A clean clone of
+the same commit passed ``.ci/run`` in 22.6 minutes. Commit 3810ec6, which
+follows ccbcfb6, adds only these records.
 
 Hand-off
 ========
@@ -104,7 +130,16 @@ Known limitations
   delay word capture, and +4.1 ps in the tile, on a ``scan_in`` port path.
   At the capture, setup (+14.9 ps in the layout's timing) and hold leave a
   window of about 18 ps together, so a hold buffer there trades one for the
-  other.
+  other. Flat timing reads +3.3 ps. Neither was mended (review table, GR-3),
+  and a hold ECO on the routed top would need a new sign-off.
+- The layout's own final timing report of releases 1.0 to 1.2 loads both
+  corners in one session, and its FF figures read a few ps off one corner
+  alone (review table, CL-5). Sign-off, flat timing, the hand-off read-back
+  and the grade's layout timing load one corner a session.
+- Releases 1.0 to 1.2 still read the kit's fast RVT library in sessions of
+  both corners, which drops the unconditional XOR2 and XNOR2 arcs. No figure
+  or decision of theirs depended on them (Plumbago-FJC plan, section 1.6 GHz
+  grade), and they are kept so that they rebuild byte for byte.
 - Power, drop and timing through the table macros are estimates from their
   typical-only view. The top's drop reads 1.36% against the limit of 1.5%.
 - The limitations of release 1.1 stand (Plumbago-FJC release 1.1, section
