@@ -21,7 +21,8 @@ include tools/long.mk
 .PHONY: readme-picture help model eco-sources long-sources bench mutants layout place early checks check-scripts eq ci signoff views \
   flat flat-eco own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table check-boundary-table-eco \
   budgets-table check-budgets-table release checks-lp flat-lp check-margins-lp check-pin-orders-lp power-breakdown budgets-table-lp \
-  checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs grade-timing readme-picture-fast
+  checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs grade-timing readme-picture-fast \
+  checks-long flat-long boundary-table-long check-boundary-table-long pin-orders-long check-pin-orders-long
 
 help:
 	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | release | views"
@@ -31,6 +32,7 @@ help:
 	@echo "make power-breakdown"
 	@echo "make fjc_tile_fast-final | fjc_top_fast-final | checks-fast | flat-fast | boundary-table-fast | check-pin-orders-fast"
 	@echo "make grade-timing | xor-arcs | budgets-table-fast | readme-picture-fast"
+	@echo "make long-sources | fjc_top_long-final | checks-long | flat-long | boundary-table-long | pin-orders-long | check-pin-orders-long"
 
 # REFERENCE MODEL
 # The model of release 1.0 and that of release 1.1 (build/eco/model) are tested alike.
@@ -43,7 +45,7 @@ model: eco-sources
 
 # FUNCTION
 # Each run gets a folder of its own, because a sign-off run empties its folder first.
-bench: eco-sources
+bench: eco-sources long-sources
 	signoff run signoff/fjc_top.toml --only lock,design,bench,coverage --out build/signoff/fjc_top.bench
 	signoff run signoff/fjc_tile.toml --only lock,design,bench,coverage --out build/signoff/fjc_tile.bench
 	signoff run signoff/fjc_top_eco.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_eco.bench
@@ -51,10 +53,12 @@ bench: eco-sources
 	signoff run signoff/fjc_top_lp.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_lp.bench
 	signoff run signoff/fjc_tile_fast.toml --only lock,design,bench,coverage --out build/signoff/fjc_tile_fast.bench
 	signoff run signoff/fjc_top_fast.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_fast.bench
+	signoff run signoff/fjc_top_long.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_long.bench
 
-mutants:
+mutants: long-sources
 	signoff run signoff/fjc_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_top.mutants
 	signoff run signoff/fjc_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_tile.mutants
+	signoff run signoff/fjc_top_long.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_top_long.mutants
 
 # RELEASE 1.1 SOURCES
 # Release 1.1 is an ECO on release 1.0, whose RTL, testbench and reference model stay as they
@@ -205,16 +209,19 @@ xor-arcs: $(foreach run,$(XOR_ARCS_RUNS),$(XOR_ARCS)/$(run)/summary.txt)
 # LAYOUT
 # Both levels go to their final database, GDS and picture, and the ECO of the top to its own.
 layout: fjc_tile-final fjc_tile-views fjc_top-final fjc_top_eco-final fjc_tile_lp-final fjc_tile_lp-views fjc_top_lp-final \
-  fjc_tile_fast-final fjc_tile_fast-views fjc_top_fast-final
+  fjc_tile_fast-final fjc_tile_fast-views fjc_top_fast-final fjc_top_long-final
 place: fjc_tile-place fjc_top-place
 
-early: build/fjc_tile/5_place.def build/fjc_top/5_place.def build/fjc_tile_fast/5_place.def build/fjc_top_fast/5_place.def
+early: build/fjc_tile/5_place.def build/fjc_top/5_place.def build/fjc_tile_fast/5_place.def build/fjc_top_fast/5_place.def \
+  build/fjc_top_long/5_place.def
 	signoff run signoff/fjc_tile.toml --early build/fjc_tile/5_place.def --out build/signoff/fjc_tile.early
 	signoff run signoff/fjc_top.toml --early build/fjc_top/5_place.def --out build/signoff/fjc_top.early
 	signoff run signoff/fjc_tile_fast.toml --early build/fjc_tile_fast/5_place.def --out build/signoff/fjc_tile_fast.early
 	signoff run signoff/fjc_top_fast.toml --early build/fjc_top_fast/5_place.def --out build/signoff/fjc_top_fast.early
+	signoff run signoff/fjc_top_long.toml --early build/fjc_top_long/5_place.def --out build/signoff/fjc_top_long.early
 
-views: fjc_tile-views fjc_top-views fjc_top_eco-views fjc_tile_lp-views fjc_top_lp-views fjc_tile_fast-views fjc_top_fast-views
+views: fjc_tile-views fjc_top-views fjc_top_eco-views fjc_tile_lp-views fjc_top_lp-views fjc_tile_fast-views fjc_top_fast-views \
+  fjc_top_long-views
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure: pin alignment, channels,
@@ -228,17 +235,19 @@ LP_TILE_DEF := build/fjc_tile_lp/final.def
 LP_TOP_DEF := build/fjc_top_lp/final.def
 FAST_TILE_DEF := build/fjc_tile_fast/final.def
 FAST_TOP_DEF := build/fjc_top_fast/final.def
+LONG_TOP_DEF := build/fjc_top_long/final.def
 TILE_LEF := build/fjc_tile/views/fjc_tile.lef
 FAST_TILE_LEF := build/fjc_tile_fast/views/fjc_tile.lef
 OWN := scripts/own_check.sh
 
-# $(1) DEF of the top, $(2) prefix of the keys, $(3) the tile's abstract if not release 1.0's
+# $(1) DEF of the top, $(2) prefix of the keys, $(3) the tile's abstract if not release 1.0's,
+# $(4) options of the utilization check, $(5) options of the floorplan check
 define top_checks
 $(OWN) $(2)_pin_alignment $(PYTHON) scripts/check_pin_alignment.py --def $(1) --lef $(or $(3),$(TILE_LEF))
 $(OWN) $(2)_channels $(PYTHON) scripts/check_channels.py --def $(1) --lef $(or $(3),$(TILE_LEF))
-$(OWN) $(2)_utilization $(PYTHON) scripts/check_utilization.py --level top --def $(1) --lef $(or $(3),$(TILE_LEF))
+$(OWN) $(2)_utilization $(PYTHON) scripts/check_utilization.py --level top --def $(1) --lef $(or $(3),$(TILE_LEF))$(if $(4), $(4))
 $(OWN) $(2)_slvt $(PYTHON) scripts/check_slvt.py --def $(1)
-$(OWN) $(2)_floorplan $(PYTHON) scripts/check_floorplan.py --level top --def $(1) --lef $(or $(3),$(TILE_LEF)) --chains 13
+$(OWN) $(2)_floorplan $(PYTHON) scripts/check_floorplan.py --level top --def $(1) --lef $(or $(3),$(TILE_LEF)) --chains 13$(if $(5), $(5))
 endef
 
 check-scripts:
@@ -270,6 +279,11 @@ checks-fast: $(FAST_TILE_DEF) $(FAST_TOP_DEF) $(FAST_TILE_LEF)
 	$(call tile_checks,$(FAST_TILE_DEF),fast_tile)
 	$(call top_checks,$(FAST_TOP_DEF),fast_top,$(FAST_TILE_LEF))
 
+# The long-table derivative's top, with release 1.0's tile. Its sixteen macros set the region's
+# width, so its utilization is held to the plan's 31% (plan, section Long-table derivative).
+checks-long: $(LONG_TOP_DEF) $(TILE_LEF)
+	$(call top_checks,$(LONG_TOP_DEF),long_top,,--target 31,--macros 16)
+
 # FLAT TIMING
 # Both levels' final netlists and parasitics in one timer session, for each mode and corner,
 # for the top in build/flat and for its ECO in build/flat_eco. A session takes about 10 GB,
@@ -283,6 +297,8 @@ flat_tile_fjc_top_eco := fjc_tile
 flat_tile_fjc_top_lp := fjc_tile_lp
 flat_dir_fjc_top_fast := build/flat_fast
 flat_tile_fjc_top_fast := fjc_tile_fast
+flat_dir_fjc_top_long := build/flat_long
+flat_tile_fjc_top_long := fjc_tile
 flat_sdc = constraints/$(call sdc_level,$(1))_$(2).sdc
 uppercase = $(shell echo $(1) | tr a-z A-Z)
 
@@ -303,12 +319,13 @@ $(flat_dir_$(1))/%/pass: $$(flat_inputs_$(1))
 
 .NOTINTERMEDIATE: $(flat_dir_$(1))/%/pass
 endef
-$(foreach level,fjc_top fjc_top_eco fjc_top_lp fjc_top_fast,$(eval $(call flat_rules,$(level))))
+$(foreach level,fjc_top fjc_top_eco fjc_top_lp fjc_top_fast fjc_top_long,$(eval $(call flat_rules,$(level))))
 
 flat: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top)/$(run)/pass)
 flat-eco: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_eco)/$(run)/pass)
 flat-lp: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_lp)/$(run)/pass)
 flat-fast: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_fast)/$(run)/pass)
+flat-long: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_long)/$(run)/pass)
 
 # BOUNDARY TABLE
 # The table of timing across the tile boundaries, class by class, is written from the four flat
@@ -336,6 +353,16 @@ boundary-table-fast: flat-fast
 check-boundary-table-fast: flat-fast
 	$(call boundary_table,$(flat_dir_fjc_top_fast),$(FAST_TILE_DEF:.def=.v)) --out $(flat_dir_fjc_top_fast)/boundary_table.rst
 	diff -u $(BOUNDARY_TABLE_FAST) $(flat_dir_fjc_top_fast)/boundary_table.rst
+
+# The long-table derivative has a table of its own too.
+BOUNDARY_TABLE_LONG := runs/boundary_table_long.rst
+
+boundary-table-long: flat-long
+	$(call boundary_table,$(flat_dir_fjc_top_long)) --out $(BOUNDARY_TABLE_LONG)
+
+check-boundary-table-long: flat-long
+	$(call boundary_table,$(flat_dir_fjc_top_long)) --out $(flat_dir_fjc_top_long)/boundary_table.rst
+	diff -u $(BOUNDARY_TABLE_LONG) $(flat_dir_fjc_top_long)/boundary_table.rst
 
 # Release 1.2 keeps every cell on the tile's port paths, but rerouting moves some of their wires
 # by a few tenths of a picosecond. Its flat timing is held to release 1.1's instead: the worst
@@ -375,18 +402,33 @@ check-pin-orders-fast: $(FAST_TILE_DEF) $(FAST_TOP_DEF) $(FAST_TILE_LEF)
 	$(call pin_order,fjc_tile_fast) --out build/pin_orders/fjc_tile_fast_pins.csv --check $(PIN_ORDERS)/fjc_tile_pins.csv
 	$(call pin_order,fjc_top_fast,$(FAST_TILE_LEF)) --out build/pin_orders/fjc_top_fast_pins.csv --check $(PIN_ORDERS)/fjc_top_pins.csv
 
+# The long-table derivative's top has an order of its own, committed and checked as the others. Its
+# pins keep release 1.0's sequence on every edge, its west and east pins their offsets, and its
+# south and north pins move east by the widening of the top region (41.472 um), adc_valid aside.
+LONG_WIDENING := 41.472
+
+pin-orders-long: $(LONG_TOP_DEF) $(TILE_LEF)
+	$(call pin_order,fjc_top_long) --out $(PIN_ORDERS)/fjc_top_long_pins.csv
+
+check-pin-orders-long: $(LONG_TOP_DEF) $(TILE_LEF)
+	mkdir -p build/pin_orders
+	$(call pin_order,fjc_top_long) --out build/pin_orders/fjc_top_long_pins.csv --check $(PIN_ORDERS)/fjc_top_long_pins.csv
+	$(OWN) long_top_pin_shift $(PYTHON) scripts/check_pin_shift.py --reference $(PIN_ORDERS)/fjc_top_pins.csv \
+	  --pins $(PIN_ORDERS)/fjc_top_long_pins.csv --shift $(LONG_WIDENING) --free adc_valid
+
 # EQUIVALENCE OF THE LAST NETLIST OF EACH LEVEL
 eq: fjc_tile-eq-final fjc_top-eq-final fjc_top_eco-eq-final fjc_tile_lp-eq-final fjc_top_lp-eq-final \
-  fjc_tile_fast-eq-final fjc_top_fast-eq-final
+  fjc_tile_fast-eq-final fjc_top_fast-eq-final fjc_top_long-eq-final
 
 # CONTINUOUS INTEGRATION
-ci: model check-scripts bench mutants layout early checks checks-lp checks-fast check-pin-orders check-pin-orders-lp \
-  check-pin-orders-fast eq
+ci: model check-scripts bench mutants layout early checks checks-lp checks-fast checks-long check-pin-orders \
+  check-pin-orders-lp check-pin-orders-fast check-pin-orders-long eq
 	@echo "ci: all steps passed"
 
 # WHOLE SIGN-OFF
 # The command judges the tile, the top of release 1.0, its ECO (release 1.1), release 1.2's
-# tile and top, and the 1.6 GHz grade's tile and top. The project's own scripts cover the rest on each top alike: the floorplan checks, flat timing
+# tile and top, the 1.6 GHz grade's tile and top, and the long-table derivative's top (release 1.4).
+# The project's own scripts cover the rest on each top alike: the floorplan checks, flat timing
 # and the boundary table, scan shift and four-state reset simulation on the final netlists,
 # equivalence and the pin orders. Every step runs, and the target fails at the end if any
 # of them failed.
@@ -394,14 +436,15 @@ own: checks flat check-boundary-table flat-eco check-boundary-table-eco fjc_tile
   fjc_top_eco-scan-sim reset-x-rtl reset-x-final reset-x-rtl-eco reset-x-final-eco eq check-pin-orders \
   checks-lp flat-lp check-margins-lp fjc_tile_lp-scan-sim fjc_top_lp-scan-sim reset-x-final-lp check-pin-orders-lp \
   checks-fast flat-fast check-boundary-table-fast fjc_tile_fast-scan-sim fjc_top_fast-scan-sim reset-x-final-fast \
-  check-pin-orders-fast
+  check-pin-orders-fast checks-long flat-long check-boundary-table-long fjc_top_long-scan-sim reset-x-rtl-long \
+  reset-x-final-long check-pin-orders-long
 
-# The levels of release 1.2 and of the 1.6 GHz grade take the command's extra flags, --release
+# The levels of release 1.2, of the 1.6 GHz grade and of the long-table derivative take the command's extra flags, --release
 # among them, only while signoff/pending holds no row of theirs. An open row leaves such a level
 # OPEN, not passed.
 lp_flags = $(if $(shell grep -s '^$(1):' signoff/pending),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
 
-signoff: layout views eco-sources fjc_top_eco-synth
+signoff: layout views eco-sources long-sources fjc_top_eco-synth
 	@status=0; \
 	signoff run signoff/fjc_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fjc_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -410,9 +453,10 @@ signoff: layout views eco-sources fjc_top_eco-synth
 	signoff run signoff/fjc_top_lp.toml -j $(SIGNOFF_CORES) $(call lp_flags,fjc_top_lp) || status=1; \
 	signoff run signoff/fjc_tile_fast.toml -j $(SIGNOFF_CORES) $(call lp_flags,fjc_tile_fast) || status=1; \
 	signoff run signoff/fjc_top_fast.toml -j $(SIGNOFF_CORES) $(call lp_flags,fjc_top_fast) || status=1; \
+	signoff run signoff/fjc_top_long.toml -j $(SIGNOFF_CORES) $(call lp_flags,fjc_top_long) || status=1; \
 	$(MAKE) -k own -j 2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: releases 1.0, 1.1, 1.2 and 1.3 and the own checks ran; see each verdict above"
+	echo "signoff: releases 1.0 to 1.4 and the own checks ran; see each verdict above"
 
 # POWER BREAKDOWN
 # The tile's power at the workload by class, from the layout, typical parasitics and activity

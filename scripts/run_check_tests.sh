@@ -51,6 +51,21 @@ expect pin_alignment/top_bad 1 "FIGURE misaligned_pins 12" "FIGURE unjoined_pair
 expect pin_alignment/missing_def 2 -- \
     scripts/check_pin_alignment.py --def $cases/missing.def "${tile_lefs[@]}"
 
+# PINS OF A DERIVATIVE
+shift_cases=$cases/pin_shift
+expect pin_shift/good 0 "FIGURE pins_off_place 0" -- scripts/check_pin_shift.py --reference $shift_cases/block.csv \
+    --pins $shift_cases/good.csv --shift 10 --free adc_valid
+expect pin_shift/west_moved 1 "FIGURE pins_off_place 1" -- scripts/check_pin_shift.py --reference $shift_cases/block.csv \
+    --pins $shift_cases/west_moved.csv --shift 10 --free adc_valid
+expect pin_shift/south_kept 1 "FIGURE pins_off_place 1" -- scripts/check_pin_shift.py --reference $shift_cases/block.csv \
+    --pins $shift_cases/south_kept.csv --shift 10 --free adc_valid
+expect pin_shift/valid_not_free 1 "FIGURE pins_off_place 1" -- scripts/check_pin_shift.py --reference $shift_cases/block.csv \
+    --pins $shift_cases/good.csv --shift 10
+expect pin_shift/reordered 1 "  1 pins differ in edge, position, name, direction or layer" -- scripts/check_pin_shift.py \
+    --reference $shift_cases/block.csv --pins $shift_cases/reordered.csv --shift 10 --free adc_valid
+expect pin_shift/missing 2 -- scripts/check_pin_shift.py --reference $shift_cases/block.csv \
+    --pins $shift_cases/missing.csv --shift 10
+
 # MARGINS OF A LATER RELEASE
 margins=$cases/margins
 expect margins/better 0 "FIGURE margins_lost 0" -- scripts/check_margins.py --reference-flat $margins/reference \
