@@ -36,7 +36,8 @@ build/fjc_top_eco/scan_shift/pass: build/fjc_top_eco/final.v build/fjc_tile/fina
 	$(call run_scan_sim,fjc_top_eco,--tile-netlist build/fjc_tile/final.v --tile-chains build/fjc_tile/scan_chains.tsv)
 
 # RESET CHECK
-# The top of release 1.0 and its ECO alike, each on its own RTL and final netlist.
+# The top of release 1.0, its ECO and the long-table derivative alike, each on its own RTL, package
+# and final netlist.
 define reset_x_rules
 build/$(1)/reset_x_rtl/pass: $$(call design_files,$(1)) rtl/models/fakeregfile_128x64.v $$(reset_x_sources)
 	@rm -rf $$(@D) && mkdir -p $$(@D)
@@ -44,10 +45,10 @@ build/$(1)/reset_x_rtl/pass: $$(call design_files,$(1)) rtl/models/fakeregfile_1
 	@printf '%s\n' $$(call design_files,$(1)) rtl/models/fakeregfile_128x64.v $$(reset_x_bench) >> $$(@D)/files.f
 	$$(call run_reset_x,RTL of $(1))
 
-build/$(1)/reset_x_final/pass: build/$(1)/final.v build/fjc_tile/final.v $$(reset_x_sources)
+build/$(1)/reset_x_final/pass: build/$(1)/final.v build/fjc_tile/final.v $$(call design_files,$(1)) $$(reset_x_sources)
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	@$$(PYTHON) scripts/cell_models.py $$(@D)/cells > $$(@D)/files.f
-	@printf '%s\n' rtl/fjc_pkg.sv rtl/models/fakeregfile_128x64.v build/fjc_tile/final.v build/$(1)/final.v \
+	@printf '%s\n' $$(filter %/fjc_pkg.sv,$$(call design_files,$(1))) rtl/models/fakeregfile_128x64.v build/fjc_tile/final.v build/$(1)/final.v \
 	  $$(reset_x_bench) >> $$(@D)/files.f
 	$$(call run_reset_x,final netlist of $(1))
 
