@@ -44,9 +44,32 @@ SLVT share (own script)         6.2%          8.63%
 Hold buffers                    719           745
 ==============================  ============  ============
 
-The drop reads 0.35% against release 1.0's 0.39% at a higher power. The cause was not looked
-into. The plan's estimate of 0.44% had scaled release 1.0's figure. The tile's abstract
-(LEF) is byte for byte release 1.0's.
+The drop reads 0.35% against release 1.0's 0.39% at 11% more power. The grid is not the cause.
+The special nets of both ``final.def`` are identical (M5 pairs every 2.7 um, M6 pairs every
+5.4 um), and sign-off sources both rails alike, at 0.7 V over the same 33 M6 pin shapes with the
+same layer resistances (``ir/VDD.tcl``). The average drop rises with the power. The worst drop
+is local, on the M1 rail between two M5 straps under the clock tree's root buffers. In release
+1.0 the heaviest root, ``clkbuf_0__02995_`` (BUFx24, 46.0 uW), was placed beside the leaf
+``clkbuf_leaf_3__02998_`` (BUFx12f, 25.0 uW) in the row at y = 28.08 um, so one 2.7 um rail
+segment carried 71.0 uW. In fast-r01 each root has its segment nearly to itself, and the
+heaviest segment carries 48.9 uW, the same root alone. Release 1.0's figure came from that one
+pair, so the plan's 0.44%, which scaled it by the power, overstates the grade's drop. Figures
+from ``report.json`` and ``ir/VDD.log`` and ``ir/VSS.log`` of both sign-off runs. A segment's
+load is the sum of ``power/instances.tsv`` over the cells whose rail node in
+``ir/VDD.voltage.csv`` lies between the same two straps.
+
+===============================  ===========================  ============================
+Figure                           Release 1.0                  fast-r01
+===============================  ===========================  ============================
+Power per core area (3,436 um2)  4.89 uW/um2                  5.45 uW/um2
+Clock tree power                 2.51 mW                      2.78 mW
+Average drop, VDD                0.477 mV                     0.531 mV
+Heaviest rail segment, VDD       71.0 uW                      48.9 uW
+Worst drop, VDD                  2.76 mV, clkbuf_0__02995_    2.08 mV, clkbuf_2_0__f_clk
+Worst drop, VSS                  2.59 mV, clkbuf_0__02995_    2.43 mV, clkbuf_0_clk
+===============================  ===========================  ============================
+
+The tile's abstract (LEF) is byte for byte release 1.0's.
 
 Top
 ---

@@ -7,16 +7,10 @@ port paths takes a smaller master, while the margins hold and the clock pins'
 slew stays within 50 ps at SS. The leaves go first, since in a trial with
 them last the other measures had spent the slack and no leaf passed. The
 run used the same scripts as lp-r01 (``flow/tile/power.tcl``, extraction,
-``flow/tile/power_fix.tcl``) outside ``make``, in ``build/lp_r02``:
-
-.. code-block:: text
-
-   RESULTS_DIR=build/lp_r02 SDC_FILE=constraints/fjc_tile_func.sdc \
-     POWER_START=build/fjc_tile/final.odb POWER_START_SPEF=build/fjc_tile/final.spef \
-     POWER_MEASURES="clock size threshold hold" POWER_SETUP_FLOOR=20 POWER_HOLD_FLOOR=12 \
-     POWER_SLEW_BOUND=100 laypnr -threads 4 -exit flow/tile/power.tcl
-   RESULTS_DIR=build/lp_r02 EXTRACT_NAME=9_power openroad -exit -no_init -threads 4 flow/tile/extract.tcl
-   RESULTS_DIR=build/lp_r02 SDC_FILE=constraints/fjc_tile_func.sdc laypnr -threads 4 -exit flow/tile/power_fix.tcl
+``flow/tile/power_fix.tcl``) outside ``make``, in ``build/lp_r02``, started
+from the routed tile of release 1.0 (``build/fjc_tile/final.odb`` and its
+SPEF) with the measures ``clock size threshold hold``. The command lines are
+kept in ``tools/logs/lp-r02.txt``.
 
 Result
 ------

@@ -48,7 +48,7 @@ keys), flat timing at SS and FF in both modes (eight runs), the boundary table
 of each (both equal to runs/boundary_table.rst), scan shift simulation (4
 tile chains, 13 chains in each top), the four-state reset check on the RTL
 and the final netlists of both tops, equivalence of the three final netlists
-(eqcheck, EQUIVALENT), and the pin orders (the ECO held to the top's).
+(all three equivalent), and the pin orders (the ECO held to the top's).
 
 Hand-off
 --------

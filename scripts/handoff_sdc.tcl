@@ -5,7 +5,8 @@
 #               arrival through a helper, and writes them out as plain SDC (write_sdc), with
 #               every budget resolved to a reference register. It also writes the worst slacks
 #               of this session, which is the layout's own final timing of that corner and
-#               mode, to reference.txt.
+#               mode, to reference.txt. Both files are written under a temporary name and
+#               renamed only when the step passes, so a failed write leaves neither behind.
 #   STEP=check  reads the hand-off set alone (netlist, parasitics, Liberty of the corner and
 #               the written SDC) into a fresh session, and fails on a constraint that finds
 #               no object, on an unconstrained endpoint, or on a worst slack that differs by
@@ -36,6 +37,15 @@ set tag ${level}_${mode}_[string tolower $corner]
 set sdc_out $out/$tag.sdc
 set reference_file $out/$tag.reference.txt
 file mkdir $out
+
+# OUTPUTS OF THE WRITE
+# A set from an earlier write is removed first, so that a write that fails or cannot run never
+# leaves an SDC that looks like a hand-off file.
+if {$step eq "write"} {
+  set sdc_partial $sdc_out.partial
+  set reference_partial $reference_file.partial
+  file delete $sdc_out $reference_file $sdc_partial $reference_partial
+}
 
 # INPUTS
 # The tile's netlist, parasitics and views come from its own build folder, and the top
@@ -142,8 +152,8 @@ puts [format "FIGURE %s setup_slack %.2f ps" $tag $setup]
 puts [format "FIGURE %s hold_slack %.2f ps" $tag $hold]
 
 if {$step eq "write"} {
-  write_sdc -no_timestamp -digits 4 $sdc_out
-  set file [open $sdc_out]
+  write_sdc -no_timestamp -digits 4 $sdc_partial
+  set file [open $sdc_partial]
   set text [read $file]
   close $file
 
@@ -174,11 +184,11 @@ if {$step eq "write"} {
   set header "# Written by scripts/handoff_sdc.tcl (make handoff) from constraints/${constraint_set}_$mode.sdc on the\n"
   append header "# final layout at the $corner corner: each port budget counts from the reference pin that the\n"
   append header "# constraints' mean clock arrival gives at this corner. Generated; do not edit.\n"
-  set file [open $sdc_out w]
+  set file [open $sdc_partial w]
   puts -nonewline $file $header$text
   close $file
   # The mean arrival that the budgets count from, for the integration notes' budget table.
-  set file [open $reference_file w]
+  set file [open $reference_partial w]
   puts $file [format "setup %.4f\nhold %.4f" $setup $hold]
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     puts $file [format "mean_%s %.4f" $clock [mean_clock_arrival $clock]]
@@ -237,8 +247,15 @@ foreach failure $failures {
   puts "FAILED: $failure"
 }
 if {[llength $failures]} {
+  if {$step eq "write"} {
+    file delete $sdc_partial $reference_partial
+  }
   puts "HANDOFF SDC $tag $step: FAIL"
   exit 1
+}
+if {$step eq "write"} {
+  file rename -force $sdc_partial $sdc_out
+  file rename -force $reference_partial $reference_file
 }
 puts "HANDOFF SDC $tag $step: PASS"
 exit 0

@@ -3,8 +3,8 @@
 # SDC at SS, and wants each to fail (exit 1): a port name that finds nothing, a lost input
 # budget, and a setup uncertainty 5 ps off. The good copy must pass. The writing step gets two
 # faulty copies of the tile's functional constraints, whose budgets the reference-pin
-# replacement cannot resolve, and must fail on each with its own message. Runs after make
-# handoff-sdc.
+# replacement cannot resolve, and must fail on each with its own message, leaving nothing
+# in its folder but the log. Runs after make handoff-sdc.
 set -u
 cd "$(dirname "$0")/.."
 good=build/handoff_sdc/fjc_tile_func_ss.sdc
@@ -61,6 +61,11 @@ write_case() {
   grep -qx "HANDOFF SDC fjc_tile_func_ss write: FAIL" $work/$name/write.log || missing+=("the FAIL line")
   ! grep -q "^HANDOFF SDC fjc_tile_func_ss write: PASS$" $work/$name/write.log || missing+=("no PASS line")
   [ -z "$(find $work/$name -name '*.pass')" ] || missing+=("no .pass file")
+
+  # A failed write must leave no SDC, reference or temporary file, only its log and the scratch tree.
+  local left
+  left=$(find $work/$name -mindepth 1 -maxdepth 1 ! -name root ! -name write.log -printf '%f ')
+  [ -z "$left" ] || missing+=("nothing left but the log, found ${left% }")
   if [ ${#missing[@]} -eq 0 ]; then
     printf 'ok      %-28s exit %d, %s\n' $name $status "$(grep -m1 -oE "^FAILED: $message" $work/$name/write.log | cut -c1-90)"
   else
