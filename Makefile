@@ -22,7 +22,7 @@ include tools/long.mk
   flat flat-eco own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table check-boundary-table-eco \
   budgets-table check-budgets-table release checks-lp flat-lp check-margins-lp check-pin-orders-lp power-breakdown budgets-table-lp \
   checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs grade-timing readme-picture-fast \
-  checks-long flat-long boundary-table-long check-boundary-table-long pin-orders-long check-pin-orders-long
+  checks-long flat-long boundary-table-long check-boundary-table-long pin-orders-long check-pin-orders-long budgets-table-long
 
 help:
 	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | release | views"
@@ -32,13 +32,14 @@ help:
 	@echo "make power-breakdown"
 	@echo "make fjc_tile_fast-final | fjc_top_fast-final | checks-fast | flat-fast | boundary-table-fast | check-pin-orders-fast"
 	@echo "make grade-timing | xor-arcs | budgets-table-fast | readme-picture-fast"
-	@echo "make long-sources | fjc_top_long-final | checks-long | flat-long | boundary-table-long | pin-orders-long | check-pin-orders-long"
+	@echo "make long-sources | fjc_top_long-final | checks-long | flat-long | boundary-table-long | pin-orders-long | check-pin-orders-long | budgets-table-long"
 
 # REFERENCE MODEL
 # The model of release 1.0 and that of release 1.1 (build/eco/model) are tested alike.
-model: eco-sources
+model: eco-sources long-sources
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
 	$(PYTHON) -m unittest discover -s build/eco/model -p 'test_*.py'
+	$(PYTHON) -m unittest discover -s build/long/model -p 'test_*.py'
 	rm -rf build/model/cases
 	$(PYTHON) model/gen_cases.py --out build/model/cases
 	for name in $(CASES); do diff -r -q build/model/cases/$$name tests/cases/$$name || exit 1; done
@@ -484,7 +485,10 @@ release:
 # files differ from the release before, and the hand-off fails if an abstract or pin order does.
 # The 1.6 GHz grade (release 1.3) is build/handoff/fjc_tile_fast and fjc_top_fast. Its CHANGES.txt
 # compares with release 1.0, and the hand-off fails if the top's abstract or either level's pin
-# order differs from release 1.0's.
+# order differs from release 1.0's. The long-table derivative (release 1.4) is
+# build/handoff/fjc_top_long, under the design's name. Its outline and abstract are its own, its
+# CHANGES.txt compares with release 1.1, and its pin order is its own file, checked against release
+# 1.0's sequence (check-pin-orders-long).
 #
 # The stand-alone constraints are written for each level, mode and corner from the project's
 # constraints on the final layout, with every port budget resolved to its reference pin, and
@@ -495,8 +499,10 @@ HANDOFF := build/handoff
 # Every file of releases 1.0 to 1.2 as release 1.2's clean-clone run handed it off, the SPEF aside,
 # whose header carries the date. A change of a shared script that moves one of them stops the hand-off.
 HANDOFF_1_2 := eco/handoff-1.2.sha256
+# The grade's files as release 1.3's clean-clone run handed them off, the SPEF aside.
+HANDOFF_1_3 := eco/handoff-1.3.sha256
 HANDOFF_SDC := build/handoff_sdc
-HANDOFF_LEVELS := fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp fjc_tile_fast fjc_top_fast
+HANDOFF_LEVELS := fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp fjc_tile_fast fjc_top_fast fjc_top_long
 HANDOFF_CASES := func_ss func_ff shift_ss shift_ff
 HANDOFF_SETS := $(foreach level,$(HANDOFF_LEVELS),$(foreach case,$(HANDOFF_CASES),$(level)_$(case)))
 handoff_inputs = build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef \
@@ -535,7 +541,7 @@ budgets-table: $(call budgets_inputs,fjc_top)
 	$(call liberty_budgets,fjc_top) --out $(BUDGETS_TABLE)
 
 check-budgets-table: $(call budgets_inputs,fjc_top) $(call budgets_inputs,fjc_top_eco) $(call budgets_inputs,fjc_top_lp) \
-  $(call budgets_inputs,fjc_top_fast)
+  $(call budgets_inputs,fjc_top_fast) $(call budgets_inputs,fjc_top_long)
 	$(call liberty_budgets,fjc_top) --out $(HANDOFF_SDC)/budgets_table.rst
 	diff -u $(BUDGETS_TABLE) $(HANDOFF_SDC)/budgets_table.rst
 	$(call liberty_budgets,fjc_top_eco) --out $(HANDOFF_SDC)/budgets_table_eco.rst
@@ -544,6 +550,8 @@ check-budgets-table: $(call budgets_inputs,fjc_top) $(call budgets_inputs,fjc_to
 	diff -u $(BUDGETS_TABLE_LP) $(HANDOFF_SDC)/budgets_table_lp.rst
 	$(call liberty_budgets,fjc_top_fast) --grade 1.6 --out $(HANDOFF_SDC)/budgets_table_fast.rst
 	diff -u $(BUDGETS_TABLE_FAST) $(HANDOFF_SDC)/budgets_table_fast.rst
+	$(call liberty_budgets,fjc_top_long) --out $(HANDOFF_SDC)/budgets_table_long.rst
+	diff -u $(BUDGETS_TABLE_LONG) $(HANDOFF_SDC)/budgets_table_long.rst
 
 # Release 1.2's tile moves some of the top's arcs by a picosecond or two (wires beside the kept
 # port paths were routed again), so its top has a committed table of its own.
@@ -558,7 +566,13 @@ BUDGETS_TABLE_FAST := doc/budgets_table_1.3.rst
 budgets-table-fast: $(call budgets_inputs,fjc_top_fast)
 	$(call liberty_budgets,fjc_top_fast) --grade 1.6 --out $(BUDGETS_TABLE_FAST)
 
-# $(1) level, $(2) the design's name
+# The long-table derivative's top against the block's budgets.
+BUDGETS_TABLE_LONG := doc/budgets_table_1.4.rst
+
+budgets-table-long: $(call budgets_inputs,fjc_top_long)
+	$(call liberty_budgets,fjc_top_long) --out $(BUDGETS_TABLE_LONG)
+
+# $(1) level, $(2) the design's name, $(3) the committed pin order's name if not the design's
 define collect_handoff
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(2).gds
@@ -566,7 +580,7 @@ cp build/$(1)/final.v $(HANDOFF)/$(1)/$(2).v
 cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(2).spef
 cp build/$(1)/views/$(2).lef $(foreach corner,ss tt ff,build/$(1)/views/$(2)_$(corner).lib) $(HANDOFF)/$(1)/
 $(foreach case,$(HANDOFF_CASES),cp $(HANDOFF_SDC)/$(1)_$(case).sdc $(HANDOFF)/$(1)/$(2)_$(case).sdc;)
-cp $(PIN_ORDERS)/$(2)_pins.csv $(HANDOFF)/$(1)/
+cp $(PIN_ORDERS)/$(or $(3),$(2))_pins.csv $(HANDOFF)/$(1)/$(2)_pins.csv
 endef
 
 # Each later release's pin order as written from its own layout, against release 1.0's committed
@@ -582,7 +596,7 @@ cd $(HANDOFF) && for file in $$(ls $(1) | grep -v -x -e CHANGES.txt -e MANIFEST.
 done > $(2)/CHANGES.txt
 endef
 
-handoff: check-pin-orders check-pin-orders-lp check-pin-orders-fast handoff-sdc check-budgets-table \
+handoff: check-pin-orders check-pin-orders-lp check-pin-orders-fast check-pin-orders-long handoff-sdc check-budgets-table \
   $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level)))
 	$(call collect_handoff,fjc_tile,fjc_tile)
 	$(call collect_handoff,fjc_top,fjc_top)
@@ -591,11 +605,13 @@ handoff: check-pin-orders check-pin-orders-lp check-pin-orders-fast handoff-sdc 
 	$(call collect_handoff,fjc_top_lp,fjc_top)
 	$(call collect_handoff,fjc_tile_fast,fjc_tile)
 	$(call collect_handoff,fjc_top_fast,fjc_top)
+	$(call collect_handoff,fjc_top_long,fjc_top,fjc_top_long)
 	$(call changes,fjc_top,fjc_top_eco)
 	$(call changes,fjc_tile,fjc_tile_lp)
 	$(call changes,fjc_top_eco,fjc_top_lp)
 	$(call changes,fjc_tile,fjc_tile_fast)
 	$(call changes,fjc_top,fjc_top_fast)
+	$(call changes,fjc_top_eco,fjc_top_long)
 	cd $(HANDOFF) && cmp fjc_top/fjc_top.lef fjc_top_eco/fjc_top.lef
 	cd $(HANDOFF) && cmp fjc_tile/fjc_tile.lef fjc_tile_lp/fjc_tile.lef
 	cd $(HANDOFF) && cmp fjc_top_eco/fjc_top.lef fjc_top_lp/fjc_top.lef
@@ -607,6 +623,8 @@ handoff: check-pin-orders check-pin-orders-lp check-pin-orders-fast handoff-sdc 
 	$(call same_pin_order,fjc_top_fast,fjc_top)
 	cd $(HANDOFF) && sha256sum --check --strict --quiet $(CURDIR)/$(HANDOFF_1_2) \
 	  || { echo "the hand-off of releases 1.0 to 1.2 differs from release 1.2's"; exit 1; }
+	cd $(HANDOFF) && sha256sum --check --strict --quiet $(CURDIR)/$(HANDOFF_1_3) \
+	  || { echo "the hand-off of release 1.3 differs from release 1.3's"; exit 1; }
 	for level in $(HANDOFF_LEVELS); do (cd $(HANDOFF)/$$level && sha256sum * > MANIFEST.sha256) || exit 1; done
 
 # README PICTURE

@@ -26,12 +26,12 @@ proc abandon {message} {
   puts "HANDOFF SDC CANNOT RUN: $message"
   exit 2
 }
-if {$level ni {fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp fjc_tile_fast fjc_top_fast} || $mode ni {func shift} || $corner ni {SS FF} || $step ni {write check}} {
+if {$level ni {fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp fjc_tile_fast fjc_top_fast fjc_top_long} || $mode ni {func shift} || $corner ni {SS FF} || $step ni {write check}} {
   abandon "LEVEL, MODE, CORNER or STEP out of range"
 }
-# The ECO of the top is the top's design in a build folder of its own. A level of the 1.6 GHz
-# grade has constraints of its own.
-set design [regsub {_(eco|lp|fast)$} $level {}]
+# The ECO of the top and the long-table derivative are the top's design in build folders of
+# their own. A level of the 1.6 GHz grade has constraints of its own.
+set design [regsub {_(eco|lp|fast|long)$} $level {}]
 set constraint_set [expr {[string match *_fast $level] ? "${design}_fast" : $design}]
 set tag ${level}_${mode}_[string tolower $corner]
 set sdc_out $out/$tag.sdc
@@ -60,7 +60,7 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 if {$design eq "fjc_top"} {
-  set tile [dict get {fjc_top fjc_tile fjc_top_eco fjc_tile fjc_top_lp fjc_tile_lp fjc_top_fast fjc_tile_fast} $level]
+  set tile [dict get {fjc_top fjc_tile fjc_top_eco fjc_tile fjc_top_lp fjc_tile_lp fjc_top_fast fjc_tile_fast fjc_top_long fjc_tile} $level]
   lappend libraries $root/build/$tile/views/fjc_tile_[string tolower $corner].lib
   lappend libraries $lib_dir/fakeregfile_128x64.lib
 }

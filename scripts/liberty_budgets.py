@@ -193,7 +193,7 @@ def read_means(path):
     return means
 
 
-TARGETS = {"fjc_top_lp": "budgets-table-lp", "fjc_top_fast": "budgets-table-fast"}
+TARGETS = {"fjc_top_lp": "budgets-table-lp", "fjc_top_fast": "budgets-table-fast", "fjc_top_long": "budgets-table-long"}
 
 
 def main():
