@@ -64,11 +64,11 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets +verilator+rand+reset+2",
-      "+test=reset_pulse",
+      "+test=reset_pulse,long_registers,long_index_wrap,long_sequences,long_strobe",
       "+test=strobe",
       "+test=sequence",
       "+test=saturation",
-      "+test=sat_before_word",
+      "+test=sat_before_word,long_config,long_table_writes,long_resets",
       "+test=apb",
       "+test=vectors"
     ]
