@@ -35,7 +35,8 @@ help:
 	@echo "make long-sources | fjc_top_long-final | checks-long | flat-long | boundary-table-long | pin-orders-long | check-pin-orders-long | budgets-table-long"
 
 # REFERENCE MODEL
-# The model of release 1.0 and that of release 1.1 (build/eco/model) are tested alike.
+# The models of release 1.0, of release 1.1 (build/eco/model) and of the long-table derivative
+# (build/long/model) are tested alike.
 model: eco-sources long-sources
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
 	$(PYTHON) -m unittest discover -s build/eco/model -p 'test_*.py'
@@ -172,9 +173,12 @@ $(foreach level,$(GRADE_LEVELS),$(foreach stage,$(GRADE_STAGES),build/$(level)/$
 # LONG-TABLE DERIVATIVE SETTINGS
 # The derivative's top is laid out with the grade's library settings (folded fast RVT arcs in
 # the two-corner stages, layout timing one corner a session) and two table banks, which the
-# floorplan reads (plan, section Long-table derivative).
+# floorplan reads (plan, section Long-table derivative). Its clock tree takes the top's register
+# tree from the tile tree through a BUFx12f, since the region is twice as wide, and hold repair
+# gives every tile's pins the margin of tile 0's (run long-r02).
 LONG_STAGES := $(GRADE_STAGES)
-layout_env_fjc_top_long := FOLDED_LIBS=$(FOLDED_LIBS) SINGLE_CORNER_TIMING=1 TABLE_BANKS=2
+layout_env_fjc_top_long := FOLDED_LIBS=$(FOLDED_LIBS) SINGLE_CORNER_TIMING=1 TABLE_BANKS=2 \
+  REGION_TAP=BUFx12f_ASAP7_75t_L TILE_HOLD_MARGIN=every
 layout_inputs_fjc_top_long := $(FOLDED_FF_LIBS)
 $(foreach stage,$(LONG_STAGES),build/fjc_top_long/$(stage).key): $(FOLDED_FF_LIBS)
 
@@ -281,9 +285,12 @@ checks-fast: $(FAST_TILE_DEF) $(FAST_TOP_DEF) $(FAST_TILE_LEF)
 	$(call top_checks,$(FAST_TOP_DEF),fast_top,$(FAST_TILE_LEF))
 
 # The long-table derivative's top, with release 1.0's tile. Its sixteen macros set the region's
-# width, so its utilization is held to the plan's 31% (plan, section Long-table derivative).
+# width, so its utilization is held to the plan's 31%, and its macros stand as bank pairs by data
+# flow (plan, section Long-table derivative).
 checks-long: $(LONG_TOP_DEF) $(TILE_LEF)
 	$(call top_checks,$(LONG_TOP_DEF),long_top,,--target 31,--macros 16)
+	$(OWN) long_top_bank_pairs $(PYTHON) scripts/check_bank_pairs.py --def $(LONG_TOP_DEF) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --lef $(TILE_LEF)
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics in one timer session, for each mode and corner,

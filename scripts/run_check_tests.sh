@@ -66,6 +66,16 @@ expect pin_shift/reordered 1 "  1 pins differ in edge, position, name, direction
 expect pin_shift/missing 2 -- scripts/check_pin_shift.py --reference $shift_cases/block.csv \
     --pins $shift_cases/missing.csv --shift 10
 
+# TABLE BANK PAIRS OF THE LONG-TABLE DERIVATIVE
+pairs=$cases/bank_pairs
+expect bank_pairs/good 0 "FIGURE bank_pairs_misplaced 0" -- scripts/check_bank_pairs.py --def $pairs/good.def \
+    --lef $cases/fixture_ram.lef --master fixture_ram
+expect bank_pairs/crossed 1 "FIGURE bank_pairs_misplaced 3" -- scripts/check_bank_pairs.py --def $pairs/crossed.def \
+    --lef $cases/fixture_ram.lef --master fixture_ram
+expect bank_pairs/rows_swapped 1 "FIGURE bank_pairs_misplaced 2" -- scripts/check_bank_pairs.py \
+    --def $pairs/rows_swapped.def --lef $cases/fixture_ram.lef --master fixture_ram
+expect bank_pairs/missing 2 -- scripts/check_bank_pairs.py --def $pairs/missing.def --lef $cases/fixture_ram.lef
+
 # MARGINS OF A LATER RELEASE
 margins=$cases/margins
 expect margins/better 0 "FIGURE margins_lost 0" -- scripts/check_margins.py --reference-flat $margins/reference \

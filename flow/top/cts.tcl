@@ -121,9 +121,12 @@ set region_x [expr {$region_x / [llength $region_sinks]}]
 set region_y [expr {$region_y / [llength $region_sinks]}]
 
 # A small buffer at the node keeps the wire west off the node, whose other loads are two leaves.
+# The long-table derivative's region is twice as wide, and its wire from the node 41 um longer,
+# so its tap is a setting (REGION_TAP).
 set node_box [[$block findInst clk_tiles_0_0] getBBox]
 set node_x [expr {([$node_box xMin] + [$node_box xMax]) / 2}]
-set region_tap [clock_buffer clk_region_tap BUFx4f_ASAP7_75t_L $node_x $channel_y [$block findNet clk_tiles_0_0_out]]
+set tap_master [expr {[info exists ::env(REGION_TAP)] ? $::env(REGION_TAP) : "BUFx4f_ASAP7_75t_L"}]
+set region_tap [clock_buffer clk_region_tap $tap_master $node_x $channel_y [$block findNet clk_tiles_0_0_out]]
 set region [clock_buffer clk_region BUFx16f_ASAP7_75t_L $region_x $region_y $region_tap]
 foreach pin $region_sinks {
   $pin disconnect
@@ -195,6 +198,14 @@ while {[set gap [expr {[mean [tile_flops ss]] - [mean_clock_arrival clk ss]}]] >
   puts [format "balance buffer %d for a gap of %.1f ps" $balance $gap]
 }
 
+# The buffers can only delay the top's registers. Registers later than the tiles' flops by more
+# than one buffer's delay stop the stage, since the paths between them were budgeted as balanced
+# (the long-table derivative's were 25.9 ps later with the block's tap).
+set gap [expr {[mean [tile_flops ss]] - [mean_clock_arrival clk ss]}]
+if {$gap < -$stage} {
+  error [format "the top's registers are %.1f ps later than the tiles' flops at SS" [expr {-$gap}]]
+}
+
 # The hand-placed buffers are kept as they stand through every later repair.
 foreach inst $clock_buffers { set_dont_touch [$inst getName] }
 # CONSTRAINTS BEHIND THE TREE
@@ -214,7 +225,15 @@ repair_timing -setup
 # Hold repair keeps 12 ps of setup slack in hand. Without it, the first build with the margin
 # above gave the dly_word paths a third hold buffer and 9.7 ps of setup at SS, which flat
 # timing read as 2.4 ps, since its budgets count from a reference pin about 7 ps later.
-set_clock_uncertainty -hold 20 [get_pins u_tile_00/clk]
+# In the long-table derivative the tiles stand 41.472 um further east, and flat timing of run
+# long-r01 read the ADC paths into the south tiles 1.1 ps short of hold at FF, where the
+# tiles' views gave them 6 ps or more. There hold repair gives every tile's pins tile 0's
+# margin (TILE_HOLD_MARGIN = every).
+set hold_tiles [get_pins u_tile_00/clk]
+if {[info exists ::env(TILE_HOLD_MARGIN)] && $::env(TILE_HOLD_MARGIN) eq "every"} {
+  set hold_tiles [get_pins u_tile_*/clk]
+}
+set_clock_uncertainty -hold 20 $hold_tiles
 repair_timing -hold -hold_margin 6 -setup_margin 12
 
 # The shift mode times scan_en into every scan flop's SE pin, and the functional constraints
@@ -225,7 +244,7 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 6 -setup_margin 12
 set_case_analysis 0 [get_ports scan_en]
-unset_clock_uncertainty -hold [get_pins u_tile_00/clk]
+unset_clock_uncertainty -hold $hold_tiles
 detailed_placement
 check_placement
 estimate_parasitics -placement

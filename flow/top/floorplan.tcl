@@ -91,12 +91,15 @@ set region_width [on_grid [expr {max($width_for_cells, $width_for_macros)}]]
 # Sixteen macros stand as rows of six, four and six. Bank 0's and bank 1's macro m face each
 # other as a pair (MY beside R0) across a shared pin channel, and the pairs stand back to back.
 # The M7 straps keep their place over the tile columns, so the region's width sets their phase
-# at the macros, and no strap may cross the end of a macro's supply bars (see the grid stage).
-# For each width on the origin grid, from the narrowest that the pairs allow, each pair takes
-# the first place from the west, and there the first channel, at which its four bar ends clear
-# the straps by the grid stage's 0.1 um plus half an M7 track for the strap's snap. The width
-# holds once the strip east of the pairs is as wide as the block's (5.464 um), which carries
-# the wires to tile 0's and tile 15's west pins and the pin of adc_valid.
+# at the macros. No strap may cross the end of a macro's supply bars, nor the end of a row
+# piece at a macro's halo (see the grid stage): either leaves a clipped via stack, and those at
+# the row ends of run long-r01 broke M5.W.3 (48 markers). For each width on the origin grid,
+# from the narrowest that the pairs allow, each pair takes the first place from the west, and
+# there the narrowest channel, at which its bar ends and row ends clear the straps by the grid
+# stage's 0.1 um plus half an M7 track for the strap's snap. A channel is at least 5.842 um,
+# 1.3 um more than the hold buffers of the macros' inputs take. The width holds once the strip
+# east of the pairs is as wide as the block's (5.464 um), which carries the wires to tile 0's
+# and tile 15's west pins and the pin of adc_valid.
 set banks [expr {[info exists ::env(TABLE_BANKS)] ? $::env(TABLE_BANKS) : 1}]
 if {$banks == 2} {
   set macro_keepout [expr {16 * ($macro_width + 2 * $halo) * ($macro_height + $halo)}]
@@ -117,7 +120,8 @@ if {$banks == 2} {
     return 1
   }
 
-  set steps [expr {int(ceil((6 * $macro_width + 3 * $pin_channel + 2 * $back_gap + $strip) / $grid - 1e-6))}]
+  set pair_channel 5.8
+  set steps [expr {int(ceil((6 * $macro_width + 3 * $pair_channel + 2 * $back_gap + $strip) / $grid - 1e-6))}]
   while 1 {
     set region_width [expr {$steps * $grid}]
     set channel_middle [expr {$region_width + $column_pitch - $column_channel / 2}]
@@ -130,9 +134,11 @@ if {$banks == 2} {
       set placed 0
       while {!$placed && $west < $region_width} {
         foreach wider {0 1 2 3} {
-          set east [expr {[on_step [expr {$west + $macro_width + $pin_channel - $phase}] 0.432] + $phase + $wider * 0.432}]
+          set east [expr {[on_step [expr {$west + $macro_width + $pair_channel - $phase}] 0.432] + $phase + $wider * 0.432}]
           set ends [list [expr {$west + 0.048}] [expr {$west + $macro_width - 0.048}] \
-            [expr {$east + 0.048}] [expr {$east + $macro_width - 0.048}]]
+            [expr {$east + 0.048}] [expr {$east + $macro_width - 0.048}] \
+            [expr {$west + $macro_width + $halo}] [expr {$east - $halo}] [expr {$east + $macro_width + $halo}]]
+          if {$west > 0} { lappend ends [expr {$west - $halo}] }
           if {[bars_clear $ends $straps]} {
             lappend pair_x [list $west $east]
             set placed 1

@@ -29,7 +29,12 @@ repair_timing -setup
 # Hold repair keeps 12 ps of setup slack in hand. Without it, the first build with the margin
 # above gave the dly_word paths a third hold buffer and 9.7 ps of setup at SS, which flat
 # timing read as 2.4 ps, since its budgets count from a reference pin about 7 ps later.
-set_clock_uncertainty -hold 20 [get_pins u_tile_00/clk]
+# The long-table derivative gives every tile's pins that margin, as in the clock tree stage.
+set hold_tiles [get_pins u_tile_00/clk]
+if {[info exists ::env(TILE_HOLD_MARGIN)] && $::env(TILE_HOLD_MARGIN) eq "every"} {
+  set hold_tiles [get_pins u_tile_*/clk]
+}
+set_clock_uncertainty -hold 20 $hold_tiles
 repair_timing -hold -hold_margin 6 -setup_margin 12
 
 # As in the clock tree stage, hold on the shift paths is repaired with scan_en left free
@@ -38,7 +43,7 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 6 -setup_margin 12
 set_case_analysis 0 [get_ports scan_en]
-unset_clock_uncertainty -hold [get_pins u_tile_00/clk]
+unset_clock_uncertainty -hold $hold_tiles
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -157,6 +157,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ROW ENDS
+# In the long-table derivative no M7 strap may cross the end of a row piece in the top region
+# either, since the clipped stack there broke M5.W.3 in run long-r01 (48 markers at the macros'
+# halos). The block's
+# pin channels have a strap over such an end (VDD at 14.544 um over the end at 14.526 um), where
+# its sign-off runs found no marker; its grid is released and stays as it is.
+if {[info exists ::env(TABLE_BANKS)] && $::env(TABLE_BANKS) == 2} {
+  set die [$block getDieArea]
+  set m7_straps {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach strap [$swire getWires] {
+        if {[$strap isVia] || [[$strap getTechLayer] getName] ne "M7"} continue
+        lappend m7_straps [list $net_name [$strap xMin] [$strap xMax] [$strap yMin] [$strap yMax]]
+      }
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach row_end [list [$box xMin] [$box xMax]] {
+      if {$row_end <= [$die xMin] || $row_end >= [lindex $columns 0]} continue
+      foreach strap $m7_straps {
+        lassign $strap net_name x_min x_max y_min y_max
+        if {$y_max < [$box yMin] || $y_min > [$box yMax]} continue
+        if {$x_min < $row_end + $bar_margin && $x_max > $row_end - $bar_margin} {
+          error [format "%s strap at %.3f um crosses the end of row %s at %.3f um" $net_name \
+            [expr {double($x_min) / $dbu}] [$row getName] [expr {double($row_end) / $dbu}]]
+        }
+      }
+    }
+  }
+}
+
 # REPORT
 set taps 0
 foreach inst [$block getInsts] {
