@@ -57,8 +57,9 @@ bench: eco-sources long-sources
 	signoff run signoff/fjc_top_fast.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_fast.bench
 	signoff run signoff/fjc_top_long.toml --only lock,design,bench,coverage --out build/signoff/fjc_top_long.bench
 
+# The block top's mutants (about 6 minutes) run in its whole sign-off only, since its RTL is
+# release 1.0's and has not changed; CI runs the tile's and the long-table derivative's.
 mutants: long-sources
-	signoff run signoff/fjc_top.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_top.mutants
 	signoff run signoff/fjc_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_tile.mutants
 	signoff run signoff/fjc_top_long.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_top_long.mutants
 
