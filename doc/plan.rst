@@ -1661,3 +1661,238 @@ below the estimate, and utilization to 68.3% and 64.2%. The tile draws
 capture, which hold repair left alone while its setup was under 12 ps
 (review finding GR-3).
 
+
+Long-table derivative
+=====================
+
+``fjc_top_long`` serves receivers whose measured jitter pattern is longer
+than the block's table holds. Its table is sixteen ``fakeregfile_128x64``
+macros in two banks, for sequences of up to 256 rows (12,288 samples).
+Function, ports, budgets, latency and leads are release 1.1's, and the tile
+is release 1.0's ``fjc_tile``, signed off and used as it is. Only the top
+changes: its RTL in three files and its region, which is designed again
+around twice the macros. The derivative's limits are the block's at 677.9 ps
+(uncertainty, port budgets, ceilings, 1.5% drop share with 2 mW a table
+macro, layers, 48 samples a cycle). Its outline is its own and stands as a
+goal on ``die_area_um2`` in its configuration.
+
+RTL
+---
+
+The derivative's RTL, model and testbench are release 1.1's with patches
+applied to a copy, one patch for each changed file, so the released sources
+stay as they are. Three RTL files change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Change
+   * - ``fjc_pkg.sv``
+     - 256 rows (``ROW_BITS`` 8), two banks, a 7-bit macro address, ID 0x464A4302
+   * - ``fjc_table_ram.sv``
+     - the macro's row ports take the 7-bit macro address
+   * - ``fjc_jitter_table.sv``
+     - two banks of eight macros, bank = row bit 7; read enable high only in the
+       bank being read; a write goes to one macro of one bank; the two banks'
+       read data meet in a 2:1 select in the read register's stage
+
+The APB registers, the configuration crossing, the pointer and the top widen
+with ``ROW_BITS`` and need no edit: ROWS_M1, the TBL_INDEX row, the held
+configuration word (now 9 bits) and the pointer all take 8 bits, and the
+write index wraps after row 255 by its own width. The register count rises by
+seven (2,641 against 2,634 in release 1.1's synthesis).
+
+- **Select timing.** The select's control is the bank bit, registered at the
+  edge at which the macros take the row, so it changes with the read data and
+  fans out to the selects of all 480 used bits, as the read enable's register
+  does. The read register's worst setup path is that control path: 133.6 ps
+  at SS in the sign-off of long-r01 (126.2 ps in the block). The read data
+  path itself keeps 260.9 ps in flat timing (314.2 ps in the block). One
+  AND-OR level fits either way, so the select stays in the existing stage and
+  latency stays 13. Reading a cycle earlier would need the pointer's next
+  state, since the strobe is registered.
+- **Configuration crossing.** The held word grows from 8 to 9 bits. The
+  crossing is the block's: the APB side loads it only while the crossing is
+  idle and holds it until the acknowledge returns, and the core takes it when
+  the synchronized request rises, so every bit is stable when sampled.
+- **Requests that meet.** A write to the bank that is not being read meets no
+  read, since only the read bank has its read enable high. A write to the row
+  being read keeps the block's outcome (old or new value for each entry). The
+  interface gives every case (Plumbago-FJC interface, section Long-table
+  derivative).
+
+Verification
+------------
+
+The reference model takes 256 rows, the TBL_INDEX fields and the index wrap,
+with unit tests of its own. The testbench's new runs are written from the
+interface section alone. Sign-off takes at most twelve testbench runs, so
+the new runs follow two short runs of release 1.1 in one simulation each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - What it checks
+   * - ``long_registers``
+     - ID 0x464A4302, SEQ_LEN bit 7 and TBL_INDEX bit 13 read back, the bits above reserved
+   * - ``long_index_wrap``
+     - TBL_DATA writes across rows 127 to 128 and 255 to 0
+   * - ``long_sequences``
+     - sequences of 128, 129, 200 and 256 rows against the model
+   * - ``long_strobe``
+     - strobes in both banks, among them on the last row of a 256-row pass
+   * - ``long_config``
+     - configuration changes from at most 128 rows to more and back, in mid-traffic
+   * - ``long_table_writes``
+     - writes in mid-traffic to the bank being read, to the other bank and to the row being read
+   * - ``long_resets``
+     - each reset alone and both together at 40 ns in a 256-row pass, with an access in the first cycle after each
+
+Mutants of the derivative's RTL and its coverage run in its sign-off and in
+CI.
+
+Top region
+----------
+
+The die's height holds three macro rows at most (4 x 33.6 um > 131.76 um).
+The macros keep their orientation family (MY and R0), since their pins and
+supply bars are on M4 along one long edge. Sixteen macros therefore stand as
+rows of six, four and six. Bank 0's and bank 1's macro m form a facing pair
+(bank 0 MY, bank 1 R0) that shares a pin channel, and the pairs take the
+places of the block's single macros, each beside the tile row that it serves:
+pairs 0 to 2 in the south row, 4 and 3 in the middle row and 5 to 7 in the
+north row. Instance u_ram_m is bank 0's macro m and u_ram_(8+m) bank 1's.
+
+The width comes from the macro rows, not from the cells:
+
+- The M7 strap pairs stay tied to the tile columns (nine to a column,
+  7.104 um apart), so widening the region moves their phase at the macros.
+  No strap may cross the end of a macro's M4 supply bars (0.048 um inside its
+  edges), nor the end of a row piece at a macro's halo. Either leaves a
+  clipped via stack: at the bar ends it broke M5.W.3 in the block (top-r05),
+  and at the row ends in run long-r01 (48 markers, at the channel of pair 1).
+  The clearance is the grid stage's 0.1 um plus half an M7 track for the
+  strap's snap.
+- A pair is 2 x 8.36 um plus a pin channel. The channel holds the hold
+  buffers of both macros' inputs, 4.536 um, and is at least 5.842 um, the
+  first width on bank 1's pin phase (0.378 um on the 0.432 um grid) with
+  1.3 um to spare. Pairs stand back to back at least 0.432 um apart, and the
+  strip east of the pairs is at least the block's 5.464 um (tile 0's and
+  tile 15's west pins and the pin of ``adc_valid``).
+- The floorplan stage searches each width on the 1.728 um origin grid from
+  the narrowest up, and places each pair at the first place from the west,
+  with the narrowest channel, whose bar ends and row ends clear the straps.
+  At 45 steps (77.76 um) the straps stand at 3.088 um modulo 7.104 um, and no
+  placement leaves the strip. At 46 steps (79.488 um) they stand at
+  4.816 um, and the pairs fit with a strip of 6.814 um. The region is
+  therefore 79.488 um wide, 41.472 um wider than the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Place
+     - Pairs (bank 0 / bank 1)
+     - x (um)
+     - y (um)
+   * - South row
+     - 0, 1, 2
+     - 0 / 14.634, 23.760 / 37.962, 50.112 / 64.314
+     - 0
+   * - Middle row
+     - 4, 3
+     - 0 / 14.634, 23.760 / 37.962
+     - 49.056
+   * - North row
+     - 5, 6, 7
+     - 0 / 14.634, 23.760 / 37.962, 50.112 / 64.314
+     - 98.160
+
+The channels are 6.274, 5.842 and 5.842 um from the west. The die is
+589.140 by 131.760 um (77,625.1 um2), against about 587.4 by 131.76 um
+estimated, and the configuration's goal on ``die_area_um2`` is 77,700 um2,
+which admits this width and not the next grid step (77,852.8 um2). The
+outline goes from 4.16:1 to 4.47:1. It stays near 4:1 because the sixteen
+tiles, in two rows of eight columns, and their channels take 506.196 um of
+the length (86%), and the top region 13.5% of it.
+
+Utilization
+-----------
+
+With the width set by the macros, the top's cells fill only about a third of
+the free area, the region west of column 0 less the macros and their halos.
+The floorplan check reads 32.50% on the routed top of run long-r02. The
+block's 62% sizes a region whose width the cells set (it would need 56.1 um,
+room for twelve macros); it cannot be met here without adding logic, which
+is not done. The floorplan check holds the derivative's figure to 31% within
+3 points. The tile's 68% stands.
+
+Pin plan
+--------
+
+The tile columns, the channels between them (5.292 um and the central
+6.534 um) and the block's south, north and east pins move east by the
+widening, 41.472 um. The west pins keep their places, and every edge keeps
+release 1.0's pin order, which a check of the derivative's pin order against
+the block's holds. The pin of ``adc_valid`` stands on the south edge between
+the macro row and column 0, in the middle of the strip. Every tile pin keeps
+its partner on the same track (alignment zero).
+
+Power grid
+----------
+
+The grid stage is the block's: rails on M1 and M2 joined to M7 strap pairs on
+the tile columns' pitch, the M8 and M9 mesh at 10.8 um, the macros' bars
+joined to M7 by stacked vias. Every macro is 8.36 um wide, so at least one
+VDD and one VSS strap cross it, and each macro draws its 2 mW through them as
+in the block. Sixteen macros double the table's load at the west end (32 mW
+against 16 mW), but the load on each strap stays that of one macro, so the
+drop was estimated near the block's 1.30% (top-r06), below the 1.5% share
+with little margin. Sign-off reads 1.14% on VDD and 1.29% on VSS (run
+long-r02, estimates). Straps added over the macros at half the pitch would cross bar
+ends of eleven macros at this width, so a drop over the share would be met by
+wider M7 straps over the macro rows under the same clearance. The grid stage
+stops if a strap crosses a bar end or, in the derivative, a row end in the
+top region.
+
+Clock tree
+----------
+
+The tree is the block's: sixteen read clocks on ``clk`` and sixteen write
+clocks on ``pclk``, the macros' read clocks on the top's register tree,
+insertion at most 650 ps to every flop measured flat, balanced to the tiles'
+flops. In the derivative the register tree taps the tile tree's node for
+columns 0 and 1, now about 111 um from the west edge, and runs back west to a
+region twice as wide. With the block's BUFx4f tap the top's registers came
+25.9 ps later than the tiles' flops at SS (run long-r01), and the stage's
+balance buffers can only delay them. The derivative's tap is a BUFx12f, which
+brought the gap to 8.6 ps at the tree stage and 3 ps on the routed top (run
+long-r02). The stage now stops when the top's registers trail the tiles'
+flops by more than one balance step (20 ps), in every level. Flat timing
+reads 364.7 to 443.2 ps of insertion at SS.
+
+Hold into the tiles
+-------------------
+
+Flat timing of long-r01 read the ADC paths into the south tiles 1.1 ps short
+of hold at FF, where the tiles' views gave them 6 ps or more: the tiles
+stand further from the clock port, and their flops' insertion at FF grew from
+226.9 to 276.1 ps in the block to 235.9 to 286.4 ps (long-r02). The derivative's hold repair gives every tile's pins the extra 12 ps
+that only tile 0's get in the block. Flat timing of long-r02 reads 4.4 ps of
+hold at FF.
+
+Cells and CI
+------------
+
+Synthesis gives 7,481 cells for the top (7,518 in release 1.1), and the
+routed top 13,436 without fill and taps (long-r02), against a ceiling of
+32,000. The derivative's layout to views takes under two minutes, its bench
+and coverage about three, early sign-off and equivalence a few minutes each,
+and its mutants about seven. CI would then take about 35 minutes, so the
+block top's mutants (about six minutes), whose RTL is release 1.0's and has
+not changed, move from CI to that level's whole sign-off, which runs them in
+make signoff and make release.
