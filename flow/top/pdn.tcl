@@ -160,9 +160,9 @@ foreach inst [$block getInsts] {
 # ROW ENDS
 # In the long-table derivative no M7 strap may cross the end of a row piece in the top region
 # either, since the clipped stack there broke M5.W.3 in run long-r01 (48 markers at the macros'
-# halos). The block's
-# pin channels have a strap over such an end (VDD at 14.544 um over the end at 14.526 um), where
-# its sign-off runs found no marker; its grid is released and stays as it is.
+# halos). The block's pin channel has a strap over such an end (VDD at 14.544 um over the end at
+# 14.526 um), but its stacks there keep all seven cuts, and neither the block's grid nor the
+# grade's holds a clipped stack, so their grids stay as released.
 if {[info exists ::env(TABLE_BANKS)] && $::env(TABLE_BANKS) == 2} {
   set die [$block getDieArea]
   set m7_straps {}
