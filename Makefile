@@ -22,7 +22,8 @@ include tools/long.mk
   flat flat-eco own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table check-boundary-table-eco \
   budgets-table check-budgets-table release checks-lp flat-lp check-margins-lp check-pin-orders-lp power-breakdown budgets-table-lp \
   checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs grade-timing readme-picture-fast \
-  checks-long flat-long boundary-table-long check-boundary-table-long pin-orders-long check-pin-orders-long budgets-table-long
+  checks-long flat-long boundary-table-long check-boundary-table-long pin-orders-long check-pin-orders-long budgets-table-long \
+  readme-picture-long
 
 help:
 	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | release | views"
@@ -646,3 +647,8 @@ readme-picture-fast: build/fjc_top_fast/final.def $(fast_tile_views)
 	RESULTS_DIR=build/fjc_top_fast TILE_VIEWS=$(FAST_TILE_VIEWS) PICTURE_FILE=doc/fjc_top_fast_layout.png \
 	  PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl \
 	  > build/fjc_top_fast/logs/readme_png.log 2>&1
+
+# The long-table derivative's routed top, for its release note.
+readme-picture-long: build/fjc_top_long/final.def
+	RESULTS_DIR=build/fjc_top_long PICTURE_FILE=doc/fjc_top_long_layout.png PICTURE_RESOLUTION=0.45 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl > build/fjc_top_long/logs/readme_png.log 2>&1

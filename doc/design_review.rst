@@ -710,3 +710,224 @@ Findings of the release 1.2 review
        its message and no pass.
      - make handoff-sdc (self-test)
      - fixed
+
+Long-table derivative
+=====================
+
+The derivative's plan (Plumbago-FJC plan, section Long-table derivative) was
+reviewed once, against the derivative's requirements and the material at
+hand: its RTL patches, the floorplan, grid and clock tree stages, its make
+rules and its sign-off configuration. A first trial run, long-r01, had
+already been routed when the review ran, and its whole sign-off was still
+running, so the rows quote its reports where they show a case. LT-1 to LT-5
+were found when the derivative's architecture was reviewed, before the plan
+was written, and LT-6 to LT-12 in this review. The plan, the stages and the checks were
+revised for every row before run long-r02, and the status gives the run that
+covered each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - LT-1
+     - No region width holds sixteen macros at the top's 62%. The die's
+       131.76 um hold three macro rows at most (four need 134.4 um), and the
+       macros cannot turn, since their pins and supply bars are on M4. Rows
+       of six, four and six in facing pairs take 3 x 23.426 + 2 x 0.766 =
+       71.8 um, and the block's strip for tile 0's and tile 15's west pins
+       5.464 um more, so 77.76 um (45 grid steps). The top's cells, about
+       1,750 um2, then fill about 35% of some 5,170 um2 of free area. At 62%
+       the region would be about 57 um wide, room for twelve macros.
+     - serious
+     - The width comes from the macro rows and no logic is added. The plan
+       reports the top's utilization with its cause and holds it to its own
+       value (31% within 3 points), and the outline stands as a goal on
+       ``die_area_um2`` (at most 77,700 um2). The strap rule (LT-4) made the
+       region one step wider than estimated, 79.488 um (46 steps), for a die
+       of 589.140 by 131.760 um.
+     - Floorplan check of the derivative (``make checks-long``); die-area
+       goal in the configuration
+     - check passed on long-r02 (32.50%); goal passed in the sign-off of
+       long-r02 (77,625 um2)
+   * - LT-2
+     - The outline goes from 4.16:1 to about 4.46:1 (4.47:1 at the plan's
+       width), further from the specification's "about 4:1".
+     - minor
+     - No change. The sixteen tiles set most of the length and the region
+       grows only by what the macros need. The derivative's limits carry no
+       outline goal, and the plan gives the ratio with its cause. The plan's
+       511.5 um for the tiles counts eight column pitches. The tiles and
+       their seven channels take 506.196 um (509.652 um with the east
+       strip), 86% of the die's 589.140 um, and the figure is to be
+       corrected.
+     - Die-area goal in the configuration; floorplan stage report
+     - plan corrected (506.196 um, 86%); aspect 4.47 in long-r02
+   * - LT-3
+     - ``adc_valid``'s pin has little room on the south edge between the
+       macro rows and column 0, where the strip also carries the wires to
+       tile 0's and tile 15's west pins.
+     - minor
+     - The floorplan stage keeps a strip at least as wide as the block's
+       5.464 um and places the pin in its middle. At 46 steps the strip is
+       6.382 um and the pin stands at 76.297 um.
+     - Pin-shift check (``adc_valid`` free, every other south and north pin
+       moved by 41.472 um); router violation count
+     - passed on long-r02 (pin at 76.080 um in a strip of 6.814 um, 0
+       routing violations, 0 of 1,855 pins off place)
+   * - LT-4
+     - The widening (39.744 um at 45 steps) is not a whole number of
+       7.104 um M7 strap pitches. The straps stay on the tile columns and
+       the macros at the west edge, so the straps move against the macros'
+       bar ends, where a crossing strap broke the M5 width rule in the block
+       (248 markers, top-r05).
+     - moderate
+     - The floorplan stage searches each width from the narrowest and places
+       each pair where its four bar ends clear the straps. Run long-r01 then
+       showed the row ends at the macros' halos to need the same clearance
+       (48 M5.W.3 markers at one channel), so the search keeps both clear,
+       with channels from 5.842 um, still at 46 steps, and the grid stage
+       stops on a strap across a row end in the top region. At 45 steps the
+       straps stand at 3.088 um (modulo 7.104 um) and the strip would be
+       2.926 um. At 46 steps (4.816 um) every pair fits with a strip of
+       6.382 um. Worked again for this review: no placement of the pairs at
+       45 steps leaves the 5.464 um strip, even at the grid stage's bare
+       0.1 um margin (4.654 um at best), so 46 steps is the narrowest. The
+       grid stage still stops on a crossing.
+     - Grid stage's bar-end stop; DRC in sign-off
+     - grid stage seen to stop on long-r01's floorplan; DRC passed in
+       the sign-off of long-r02 (0 markers)
+   * - LT-5
+     - A stage of its own for the 2:1 bank select would spend the spare
+       stage of latency, and reading the macros a cycle earlier instead would
+       need the pointer's next state, since the strobe is registered.
+     - minor
+     - No stage. The select sits in the read register's stage, controlled
+       by the bank bit registered with the read, and latency stays 13. The
+       block's read data path had 314.2 ps of setup at SS in flat timing (its
+       boundary table).
+     - Flat timing at SS (table read data); ``+test=workload`` (latency)
+     - passed on long-r02 (table read 261.9 ps at SS; latency 13 in the
+       bench)
+   * - LT-6
+     - The plan's remedy for a drop over 1.5% (M7 pairs over the macro rows
+       at half the pitch, clear of the bar ends) is not clear of them. At
+       79.488 um the extra straps stand at 1.264 um (VSS) and 2.736 um (VDD)
+       modulo 7.104 um, 0.056 um from ``u_ram_0``'s east bar end (8.312 um),
+       0.104 um from ``u_ram_2``'s (57.992 um), 0.192 um from ``u_ram_1``'s
+       west end (24.240 um) and 0.358 um from ``u_ram_8``'s (15.114 um), all
+       within the 0.372 um at which the grid stage stops. Eleven of the
+       sixteen macros stand at these four places. With both strap sets, the
+       floorplan search first keeps the 5.464 um strip at 48 steps
+       (82.944 um), a die of 78,080.5 um2 over the 77,700 um2 goal, and every
+       south and north pin would move again. The estimate itself gives no
+       figure.
+     - minor
+     - The plan gives the estimate as a figure. Each macro still draws its
+       2 mW through one VDD and one VSS strap, as in the block, so the local
+       drop at a macro does not grow, and the block read 1.30%. The remedy
+       becomes straps placed macro by macro where the bar-end rule admits
+       them, or wider M7 straps over the macros, under the same stop.
+     - Sign-off IR check; grid stage's bar-end stop
+     - plan corrected; drop passed in the sign-off of long-r02 (1.14%
+       VDD, 1.29% VSS, estimates)
+   * - LT-7
+     - The top's registers arrive later than the tiles' flops, and the clock
+       tree stage can only delay them further. In long-r01 the stage read
+       the top's registers at 461.3 ps mean at SS against 435.1 to 437.5 ps at
+       the tiles' flops and added no balance buffer, since it acts only when
+       the tiles are later. Routed, the top's flops read 406.9 ps against
+       388.6 to 395.3 ps (11.6 to 18.3 ps later; the block read 381.0 against
+       377.3 to 381.2). The register tree taps the trunk at the node for
+       columns 0 and 1, about 111 um from the west edge (69 um in the
+       block), and runs back to a buffer at about 52 um (24 um) to spread
+       over sixteen read clocks in a region twice as wide. The plan's remark
+       that the trunk to the tiles is longer points the other way. Paths from
+       the top into the tiles pay for it: in flat timing at SS the
+       ``blk_valid`` broadcast keeps 84.9 ps (158.3 ps in the block), with
+       its register's clock 71.8 ps after the capturing flop's (53.6 ps).
+     - moderate
+     - The plan states a bound on the gap between the top's and the tiles'
+       mean arrivals in either direction (half a balance buffer, 10 ps) and
+       the remedy for a late register tree (a tap nearer the root, or delay
+       on the tile branch). The clock tree stage stops on a gap beyond the
+       bound. Done: the derivative's tap is a BUFx12f, and the stage stops
+       when the top's registers trail by more than one balance step (20 ps),
+       since the grade's released top trails by 14.8 ps at that stage;
+       balance buffers close the other direction.
+     - Clock tree stage report; flat timing (``make flat-long``)
+     - stop seen at 25.9 ps on long-r01's placement; passed on long-r02
+       (8.6 ps at the tree stage, 3 ps routed)
+   * - LT-8
+     - The bank bit's register and the macros take row 128's address at the
+       same edge, so the select's control changes with the read data, not a
+       whole cycle before it as the plan says. It drives the selects of all
+       480 used bits across the region, the same fan-out as the read
+       enable's register, whose paths set the worst setup into the read
+       register: 133.6 ps at SS in the sign-off of long-r01 (126.2 ps in the
+       block), against the 314 ps that the plan cites for the data.
+     - minor
+     - The text is corrected, and the select's timing is given by the
+       control path's slack and the data path's.
+     - Sign-off setup at SS
+     - plan corrected; passed in the sign-off of long-r02 (setup +33.9
+       ps)
+   * - LT-9
+     - The section names no testbench run for what the derivative changes,
+       and the sign-off of long-r01 ran release 1.1's testbench:
+       ``+test=apb`` and ``+test=apb_reset`` failed on the ID read
+       (0x464A4302 read, 0x464A4301 expected), which also stopped coverage
+       and mutants. Unchecked: sequences across rows 127 and 128 and of 256
+       rows, the TBL_DATA index wrap after row 255 entry 47, a write to the
+       bank not being read in mid-read, and the 9-bit configuration word
+       through both resets.
+     - moderate
+     - The plan names the testbench patch and its runs, with the ID change.
+     - ``+test=long_registers``, ``+test=long_index_wrap``,
+       ``+test=long_sequences``, ``+test=long_strobe``,
+       ``+test=long_config``, ``+test=long_table_writes``,
+       ``+test=long_resets``
+     - passed in the sign-off of long-r02 (12 runs, 100% of lines and
+       branches; mutants 30 of 30 and 19 of 20, survivor 109 outside the
+       changed RTL)
+   * - LT-10
+     - The plan quotes 31.2% (1,631.7 um2 over 5,233.0 um2), the final
+       stage's figure over the area of its rows. The floorplan check, which
+       holds the value, reads 32.28% on long-r01 (1,733.8 um2 over 5,371.6 um2
+       of free area). The block's section quotes the check.
+     - minor
+     - The plan quotes the check's reading and sets the held value from it.
+     - Floorplan check (``make checks-long``)
+     - plan corrected; check passed on long-r02 (32.50%)
+   * - LT-11
+     - Nothing holds the placement by data flow. The floorplan check counts
+       sixteen macros and checks their orientation, facing pairs and
+       keep-outs, but not which macros pair or in which row. A floorplan
+       that paired ``u_ram_0`` with ``u_ram_9``, or put pair 3 in the south
+       row, would pass it.
+     - minor
+     - The check ties each pair to ``u_ram_m`` (MY, west) and ``u_ram_(8+m)``
+       (R0, east) in the row that the plan gives, and is seen to fail on a
+       DEF with two macros swapped.
+     - Floorplan check (``make checks-long``)
+     - seen to fail on two bad fixtures; passed on long-r02
+   * - LT-12
+     - CI's mutant target runs the derivative's mutant check as well, which
+       the plan's estimate leaves out. The block top's check with coverage
+       took 505 s (``signoff run --only mutants``). Release 1.3's clean-clone
+       CI took 22.6 minutes, and with the derivative's layout (about
+       2 minutes from floorplan to views in long-r01), bench, coverage, early
+       sign-off, equivalence and mutants it comes to 35 minutes or more.
+     - minor
+     - The plan counts the mutant run and gives a clean-clone CI time. If it
+       is over 30 minutes, the derivative's mutants are limited to its
+       changed files. Done otherwise: the block top's mutants, whose RTL has
+       not changed since release 1.0, leave CI for that level's whole
+       sign-off, and the derivative's stay whole.
+     - Clean-clone CI run
+     - planned: clean-clone CI run of the release commit

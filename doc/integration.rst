@@ -440,3 +440,59 @@ wiring. What differs for the chip:
 The grade's top view against its budgets, at SS and FF:
 
 .. include:: budgets_table_1.3.rst
+
+Long-table derivative
+=====================
+
+Release 1.4 is ``fjc_top_long``, the block with a jitter table of 256 rows
+for sequences of up to 12,288 samples (``build/handoff/fjc_top_long``, under
+the design's name ``fjc_top``, with release 1.0's tile). Its function,
+ports, port budgets and clocking are release 1.1's. What differs for the
+chip:
+
+- **Outline.** 589.140 by 131.760 um (77,625.1 um2), 41.472 um wider than
+  the block, with an abstract of its own. The supply pins are the M9 straps,
+  at the block's 10.8 um pitch and offset from the west edge.
+- **Pins.** Every edge keeps release 1.0's pin order and layers. The west
+  and east pins keep their offsets. The south and north pins lie 41.472 um
+  further east, with the tile columns, except ``adc_valid``, which stands at
+  76.080 um from the west corner (35.280 um in the block). The derivative's
+  pin order is ``fjc_top_pins.csv`` in its folder (``doc/pins/fjc_top_long_pins.csv``).
+- **Registers.** Software that loads more than 128 rows must tell the
+  derivative by its ID.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 20 40 40
+
+     * - Register
+       - Block
+       - Derivative
+     * - ID
+       - 0x464A4301
+       - 0x464A4302
+     * - SEQ_LEN.ROWS_M1
+       - [6:0], 1 to 128 rows
+       - [7:0], 1 to 256 rows
+     * - TBL_INDEX.ROW
+       - [12:6], 0 to 127
+       - [13:6], 0 to 255
+     * - TBL_DATA index wrap
+       - after row 127 entry 47
+       - after row 255 entry 47
+
+  A full table is 12,288 TBL_DATA writes, about 246 us at 100 MHz with no
+  wait states.
+- **Clock.** The port budgets count from the mean clock arrival at the
+  block's registers, as before, which lies later in the derivative: 406.0 ps
+  at SS and 260.8 ps at FF, against 380.2 and 241.6 ps in the block. Flat
+  timing reads 364.7 to 443.2 ps of insertion at SS, under the 650 ps cap
+  (run long-r02).
+- **Power.** 382.98 mW at the sustained workload, TT, against 331.6 mW, and a
+  static drop of 1.14% on VDD and 1.29% on VSS against the top's share of
+  1.5% (run long-r02). Both are estimates, since the sixteen table macros
+  count 2 mW each by assumption.
+
+The derivative's top view against its budgets, at SS and FF:
+
+.. include:: budgets_table_1.4.rst

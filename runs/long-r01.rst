@@ -42,7 +42,10 @@ its goal. What failed:
 
   The VSS strap at 32.960 to 33.504 um crosses the west end of the row pieces in pair 1's channel
   (33.092 um, the east halo of ``u_ram_1``), and the via stack from the rails to M7 is clipped
-  there to an even multiple of the M5 width. The bar-end rule holds (0.29 um at the nearest).
+  there to an even multiple of the M5 width: 25 of the grid's M4 to M5 arrays have five cuts
+  (``VIA45_1_5_78_78``, M5 0.336 um wide), all at x = 33.303 um, where every other array has
+  seven. The block's and the grade's grids have none. The bar-end rule holds (0.29 um at the
+  nearest).
 - record: no row yet in ``runs/signoff.csv``.
 
 Own scripts

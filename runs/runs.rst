@@ -106,3 +106,12 @@ SIGNOFF PASS with the release bars for fjc_tile, fjc_top, fjc_top_eco, fjc_tile_
 fjc_top_fast, SIGNOFF OPEN for fjc_tile_lp and fjc_top_lp on their power goals and the top's levels
 row, every own script and the hand-off passed, and every sign-off figure equalled the working
 checkout's (record release-1.3).
+
+- long-r01: release 1.4, the long-table derivative (sixteen table macros, 256 rows) from synthesis
+  with the top's stage scripts and the derivative's settings. Routed clean, but SIGNOFF FAIL on
+  48 M5.W.3 markers where an M7 strap crossed the row ends of a pin channel, and on release 1.1's
+  testbench; flat timing 1.1 ps short of hold at FF on ADC paths into the south tiles, and the
+  top's registers 25.9 ps after the tiles' flops at the tree stage (record long-r01).
+- long-r02: straps kept off the row ends as well, the register tree's tap a BUFx12f, every tile
+  given tile 0's hold margin in repair, and the derivative's testbench. SIGNOFF PASS, setup
+  +33.9 ps and hold +4.4 ps, every own script passed (record long-r02).

@@ -101,6 +101,23 @@ fjc_top_fast,setup_slack_ns,0.015458
 fjc_top_fast,synth_cells,7724
 fjc_top_fast,timed_endpoints,28056
 fjc_top_fast,wire_length_um,98415.8
+fjc_top_long,bench_cycles,6632
+fjc_top_long,bench_samples_per_cycle,48
+fjc_top_long,bench_workload_end_ns,4485
+fjc_top_long,bench_workload_start_ns,3241.5
+fjc_top_long,cell_area_um2,1943.48
+fjc_top_long,core_area_um2,77307
+fjc_top_long,die_area_um2,77625.1
+fjc_top_long,excepted_endpoints,546
+fjc_top_long,exceptions,19
+fjc_top_long,hold_slack_ns,0.00443
+fjc_top_long,max_delays_ns,10.6779
+fjc_top_long,period_ns,0.6779
+fjc_top_long,power_mw,382.978
+fjc_top_long,setup_slack_ns,0.033905
+fjc_top_long,synth_cells,7449
+fjc_top_long,timed_endpoints,30267
+fjc_top_long,wire_length_um,112486
 fjc_top_lp,bench_cycles,6632
 fjc_top_lp,bench_samples_per_cycle,48
 fjc_top_lp,bench_workload_end_ns,4485
