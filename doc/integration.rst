@@ -484,8 +484,8 @@ chip:
   A full table is 12,288 TBL_DATA writes, about 246 us at 100 MHz with no
   wait states.
 - **Clock.** The port budgets count from the mean clock arrival at the
-  block's registers, as before, which lies later in the derivative: 406.0 ps
-  at SS and 260.8 ps at FF, against 380.2 and 241.6 ps in the block. Flat
+  block's registers, as before, which lies later in the derivative: 396.3 ps
+  at SS and 255.7 ps at FF, against 380.2 and 241.6 ps in the block. Flat
   timing reads 364.7 to 443.2 ps of insertion at SS, under the 650 ps cap
   (run long-r02).
 - **Power.** 382.98 mW at the sustained workload, TT, against 331.6 mW, and a
