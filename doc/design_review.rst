@@ -801,7 +801,8 @@ covered each.
        grid stage still stops on a crossing.
      - Grid stage's bar-end stop; DRC in sign-off
      - grid stage seen to stop on long-r01's floorplan; DRC passed in
-       the sign-off of long-r02 (0 markers)
+       the sign-off of long-r02 (0 markers) and in a second draw of
+       windows
    * - LT-5
      - A stage of its own for the 2:1 bank select would spend the spare
        stage of latency, and reading the macros a cycle earlier instead would

@@ -84,6 +84,26 @@ abstract and pin order are its own; the pin order keeps release 1.0's
 sequence, which the hand-off checks. The earlier releases' hand-off files are
 held to the checksums of release 1.2's and release 1.3's clean-clone runs.
 
+Checksums
+=========
+
+From the working checkout's hand-off (``make handoff``, generated, copied
+here), the SPEF left out, since its header carries the date. The hand-off of
+the same run held releases 1.0 to 1.3 to their clean-clone checksums.
+``fjc_top_long``::
+
+    effbebed07bce7cd8e4e846994577d51b4ab948fe8cf558281297c10b38f0065  fjc_top.gds
+    bd2fc87c3ee855833ead9ed2a10175fe1238c43c53f8e0b358d33931edbc1083  fjc_top.lef
+    d0b84824b851c72bf2b4e8a2a7d9506a1d7a7ea8eb212e89a950144b704b293b  fjc_top.v
+    d84dfbebf5e4538695972d843f39fca295d75c8ca0a971b784a6e809e85d5e0f  fjc_top_ff.lib
+    e344cf078455b2e5b5c703d49d69f7d026303ea90132ff59decb509a609f304f  fjc_top_func_ff.sdc
+    8796ce7d301108749691908d1d0bd80c7cc16c53c4b2aadc3aab4a611ba76110  fjc_top_func_ss.sdc
+    e44c9b6007838a697dbfa2f0cdc19049a71c07dd095aebf12820874656f4a01c  fjc_top_pins.csv
+    75c276d78fcbd75186bbb7c7300cd82ba539f53ec4b81798459787cf3b27b35f  fjc_top_shift_ff.sdc
+    9075c82904f0946d2ea52dcf819c1777c2901ae0e6591fa1deab25ce138a5d01  fjc_top_shift_ss.sdc
+    77a660060f6ca0289667587f74a923f909e817bee3e56eb31cf1c0ab0166e52d  fjc_top_ss.lib
+    2c77f78a813cf02e0b8b241cce6e3831ffb24e23deb72c52d6cb4eae5bf358ac  fjc_top_tt.lib
+
 Known limitations
 =================
 

@@ -37,6 +37,8 @@ Sign-off
 --------
 
 SIGNOFF PASS with ``--record`` (30 items; frozen, antenna, rebuilt and faults not applicable).
+The deck checks 166 of the die's 826 windows a run; a second draw (``--only drc --seed 11``, in
+``build/signoff/fjc_top_long.drc_seed11``) passed as well.
 
 ====================================  ==============  ==============
 Figure                                long-r01        long-r02
