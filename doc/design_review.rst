@@ -931,4 +931,5 @@ covered each.
        not changed since release 1.0, leave CI for that level's whole
        sign-off, and the derivative's stay whole.
      - Clean-clone CI run
-     - planned: clean-clone CI run of the release commit
+     - passed: a clean clone of c64560f ran ``.ci/run`` in 23.4 minutes
+       with an empty HOME

@@ -1895,4 +1895,5 @@ and coverage about three, early sign-off and equivalence a few minutes each,
 and its mutants about seven. CI would then take about 35 minutes, so the
 block top's mutants (about six minutes), whose RTL is release 1.0's and has
 not changed, move from CI to that level's whole sign-off, which runs them in
-make signoff and make release.
+make signoff and make release. A clean clone of c64560f then passed CI in
+23.4 minutes.
