@@ -2,7 +2,7 @@
 Plumbago-FJC release 1.4
 ========================
 
-Release 1.4 is the long-table derivative of the block, ``fjc_top_long``: a
+Release 1.4 is commit 2a8273c. It is the long-table derivative of the block, ``fjc_top_long``: a
 jitter table of sixteen macros in two banks, for sequences of up to 256 rows
 (12,288 samples), at the block's 1.475 GHz. Function, ports, budgets,
 latency and leads are release 1.1's, and the tiles are release 1.0's
@@ -74,6 +74,16 @@ floorplan checks with the bank pairs, alignment, and the pin order against
 release 1.0's. The top's views against the port budgets are in
 ``doc/budgets_table_1.4.rst``. The testbench measures 48 samples a cycle and
 a latency of 13 cycles.
+
+A clean clone of 2a8273c ran ``make release`` in one piece, in 144 minutes on
+15 cores: SIGNOFF PASS with the release bars for the tile, the top, the ECO
+top, the grade's tile and top and the derivative, SIGNOFF OPEN for release
+1.2's tile and top on their listed rows only, every own script on the five
+tops, and ``make handoff`` with its read-back and the checksum checks of
+releases 1.0 to 1.3. Every sign-off figure equalled the committed record (run
+record release-1.4). A clean clone of c64560f, with the same sources and
+scripts, passed ``.ci/run`` in 23.4 minutes. The commits after 2a8273c add
+only records.
 
 Hand-off
 ========

@@ -115,3 +115,9 @@ checkout's (record release-1.3).
 - long-r02: straps kept off the row ends as well, the register tree's tap a BUFx12f, every tile
   given tile 0's hold margin in repair, and the derivative's testbench. SIGNOFF PASS, setup
   +33.9 ps and hold +4.4 ps, every own script passed (record long-r02).
+
+Release 1.4 (commit 2a8273c): a clean clone ran ``make release`` in one piece in 144 minutes,
+SIGNOFF PASS with the release bars for fjc_tile, fjc_top, fjc_top_eco, fjc_tile_fast, fjc_top_fast
+and fjc_top_long, SIGNOFF OPEN for fjc_tile_lp and fjc_top_lp on their listed rows only, every own
+script and the hand-off passed, and every sign-off figure equalled the committed record (record
+release-1.4).

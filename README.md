@@ -21,9 +21,9 @@ top of top-r06), confirmed by the clean-clone release run of 35f7454, and from t
 scripts on the same layouts. The 1.6 GHz grade's are from the whole sign-off runs of run fast-r01
 (stage scripts of commit b2c21ee, with `--record`), confirmed by the clean-clone release run of
 ccbcfb6. The long-table derivative's are from run long-r02 (stage scripts of commit 4e8960f, sign-off
-with `--record` at commit 59f93a0); its clean-clone release run is still to come. Figures through
-the table macros rest on their typical-only view and are estimates (E).
-Releases are named by commit: 1.0 is 0b01354, 1.1 is 35f7454, 1.2 is b482751 and 1.3 is ccbcfb6.
+with `--record` at commit 59f93a0), confirmed by the clean-clone release run of 2a8273c. Figures
+through the table macros rest on their typical-only view and are estimates (E). Releases are named
+by commit: 1.0 is 0b01354, 1.1 is 35f7454, 1.2 is b482751, 1.3 is ccbcfb6 and 1.4 is 2a8273c.
 
 | Target | Limit | 1.0: fjc_tile / fjc_top, 1.475 GHz | 1.1: fjc_top_eco | 1.3: fjc_tile_fast / fjc_top_fast, 1.6 GHz | fjc_top_long (release 1.4) |
 |---|---|---|---|---|---|
@@ -51,20 +51,19 @@ attempts (runs lp-r01 to lp-r03). The release notes are [1.0](doc/release-1.0.rs
 ## Closed and open
 
 Closed:
-- Releases 1.0, 1.1 and 1.3 pass the whole sign-off with the release bars in a clean-clone `make release`.
-- The long-table derivative (release 1.4) passes the whole sign-off in the working checkout (long-r02).
+- Releases 1.0, 1.1, 1.3 and 1.4 (the long-table derivative) pass the whole sign-off with the release bars in a clean-clone `make release` (record release-1.4).
 - The project's own scripts pass on every top (flat timing, boundary classes, scan shift, reset, equivalence, floorplan, pin orders).
-- Coverage is 100% of lines and branches, and the mutant check catches 30 of 30 at both levels of release 1.0, on the ECO and on the derivative.
+- Coverage is 100% of lines and branches, and the mutant check catches 30 of 30 at both levels of release 1.0, on the ECO and on the derivative, whose control-logic draw leaves one survivor (below).
 - The plan of every release was reviewed before its sign-off (review table).
 
 Open:
-- Release 1.4's clean-clone `make release`.
 - Release 1.2's power goal, listed in `signoff/pending`, and the top's levels check that follows it.
 - Every figure through the table macros is an estimate, since their view is typical-only.
 - Hold is thin: +6.5 ps at the top of releases 1.0 and 1.1, +2.9 ps and +4.1 ps at the grade's top and tile, +4.4 ps at the derivative.
 - The utilization of release 1.0's top, 64.87%, is 0.13 points inside its window.
 - The sign-off deck checks 154 of the top's 770 windows a run.
 - A core reset of one edge under `test_mode` can leave a stale table row that sets SAT_SEEN (EC-8).
+- A mutant of the APB error flag outside the access phase survives in the derivative's sign-off; APB3 gives PSLVERR no meaning there, so no test can see it.
 
 ## Building and testing
 
