@@ -60,17 +60,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
+      "+test=gaps,clear_after_core_reset",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets +verilator+rand+reset+2",
       "+test=reset_pulse",
       "+test=strobe",
       "+test=sequence",
-      "+test=saturation",
+      "+test=saturation,flag_after_apb_reset",
       "+test=sat_before_word",
       "+test=apb",
-      "+test=vectors"
+      "+test=vectors,read_into_apb_reset"
     ]
   },
   "spec": "doc/interface.rst",
