@@ -19,8 +19,8 @@ include tools/long.mk
 .DEFAULT_GOAL := help
 .SECONDEXPANSION:
 .PHONY: readme-picture help model eco-sources long-sources bench mutants layout place early checks check-scripts eq ci signoff views \
-  flat flat-eco own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table check-boundary-table-eco \
-  budgets-table check-budgets-table release checks-lp flat-lp check-margins-lp check-pin-orders-lp power-breakdown budgets-table-lp \
+  flat flat-eco own pin-orders check-pin-orders handoff handoff-sdc boundary-table check-boundary-table boundary-table-eco check-boundary-table-eco \
+  budgets-table budgets-table-eco check-budgets-table release checks-lp flat-lp check-margins-lp check-pin-orders-lp power-breakdown budgets-table-lp \
   checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs grade-timing readme-picture-fast \
   checks-long flat-long boundary-table-long check-boundary-table-long pin-orders-long check-pin-orders-long budgets-table-long \
   readme-picture-long
@@ -28,7 +28,7 @@ include tools/long.mk
 help:
 	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | release | views"
 	@echo "make pin-orders | check-pin-orders | boundary-table | budgets-table | handoff-sdc | handoff"
-	@echo "make eco-sources | fjc_top_eco-final | flat-eco | check-boundary-table-eco | sat-flag-timing"
+	@echo "make eco-sources | fjc_top_eco-final | flat-eco | check-boundary-table-eco"
 	@echo "make fjc_tile_lp-final | fjc_top_lp-final | checks-lp | flat-lp | check-margins-lp | check-pin-orders-lp"
 	@echo "make power-breakdown"
 	@echo "make fjc_tile_fast-final | fjc_top_fast-final | checks-fast | flat-fast | boundary-table-fast | check-pin-orders-fast"
@@ -64,11 +64,11 @@ mutants: long-sources
 	signoff run signoff/fjc_tile.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_tile.mutants
 	signoff run signoff/fjc_top_long.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/fjc_top_long.mutants
 
-# RELEASE 1.1 SOURCES
-# Release 1.1 is an ECO on release 1.0, whose RTL, testbench and reference model stay as they
-# are. The ECO's are a copy of all three under build/eco with the patches in eco/ applied in
-# the order of their names.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# LATER RELEASES' SOURCES
+# Release 1.0's RTL, testbench and reference model stay as they are. The later releases' are a
+# copy of all three under build/eco with the patches in eco/ applied in this order: release
+# 1.1's saturation flag, then release 1.5's reset mends.
+ECO_PATCHES := eco/sat_seen_model.patch eco/sat_seen_rtl.patch eco/sat_seen_tb.patch eco/reset_crossings_rtl.patch eco/reset_crossings_tb.patch
 
 build/eco/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv model/*.py)
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -82,7 +82,7 @@ build/eco/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv mod
 eco-sources: build/eco/applied
 
 # LONG-TABLE DERIVATIVE SOURCES
-# The derivative's RTL, testbench and model are release 1.1's with the patches in long/, one
+# The derivative's RTL, testbench and model are build/eco's with the patches in long/, one
 # for each changed file, applied to a copy under build/long.
 LONG_PATCHES := $(sort $(wildcard long/*.patch))
 
@@ -96,18 +96,18 @@ build/long/applied: build/eco/applied $(LONG_PATCHES)
 
 long-sources: build/long/applied
 
-# The ECO is made on release 1.0 as it was handed off. Its start is the layout that make
-# rebuilds, so the rebuilt layout, netlist and abstract of both levels are held to the
-# release 1.0 hand-off checksums (Plumbago-FJC release 1.0, section Hand-off checksums),
-# copied into eco/release-1.0.sha256. A change of tool or flow that alters release 1.0
-# stops the ECO here.
+# Release 1.2's power recovery starts from release 1.0's tile as it was handed off. Its start is
+# the layout that make rebuilds, so the rebuilt layout, netlist and abstract of both levels are
+# held to the release 1.0 hand-off checksums (Plumbago-FJC release 1.0, section Hand-off
+# checksums), copied into eco/release-1.0.sha256. A change of tool or flow that alters release
+# 1.0 stops the recovery here.
 build/fjc_top/release-1.0.pass: eco/release-1.0.sha256 build/fjc_top/final.gds build/fjc_top/final.v \
   build/fjc_tile/final.gds build/fjc_tile/final.v build/fjc_top/10_views_ss.done build/fjc_tile/10_views_ss.done
 	@sha256sum --check --strict --quiet $< || { echo "the rebuilt release 1.0 differs from the one handed off"; exit 1; }
 	@touch $@
 
 # 1.6 GHZ GRADE TIMING
-# Release 1.1's layouts (the tile of release 1.0 in the ECO top) timed at the 625 ps core period,
+# The block top's layouts (the tile of release 1.0 in build/fjc_top_eco) timed at the 625 ps core period,
 # stage by stage, against the same layouts at 677.9 ps. The flat sessions run with the grade's
 # constraints (fjc_top_fast_*) under build/grade_timing/flat and with the 1.475 GHz set under
 # build/grade_timing/flat_1475, and the tile alone with fjc_tile_fast_func. Failing slack is
@@ -214,7 +214,7 @@ xor-arcs: $(foreach run,$(XOR_ARCS_RUNS),$(XOR_ARCS)/$(run)/summary.txt)
 	@cat $^
 
 # LAYOUT
-# Both levels go to their final database, GDS and picture, and the ECO of the top to its own.
+# Every level goes to its final database, GDS and picture.
 layout: fjc_tile-final fjc_tile-views fjc_top-final fjc_top_eco-final fjc_tile_lp-final fjc_tile_lp-views fjc_top_lp-final \
   fjc_tile_fast-final fjc_tile_fast-views fjc_top_fast-final fjc_top_long-final
 place: fjc_tile-place fjc_top-place
@@ -233,8 +233,8 @@ views: fjc_tile-views fjc_top-views fjc_top_eco-views fjc_tile_lp-views fjc_top_
 # OWN CHECKS
 # Targets that the sign-off command does not measure: pin alignment, channels,
 # utilization as the plan defines it, SLVT share, pin sides, keep-outs,
-# orientation, layers and chains. The top and its ECO are checked alike, each
-# under keys of its own.
+# orientation, layers and chains. The tops are checked alike, each under keys
+# of its own.
 TILE_DEF := build/fjc_tile/final.def
 TOP_DEF := build/fjc_top/final.def
 ECO_DEF := build/fjc_top_eco/final.def
@@ -273,7 +273,7 @@ checks: $(TILE_DEF) $(TOP_DEF) $(ECO_DEF)
 	$(call top_checks,$(ECO_DEF),eco_top)
 
 # Release 1.2's tile, and its top with that tile's abstract.
-# The top of release 1.2 must be release 1.1's layout and netlist unchanged, which the sign-off
+# The top of release 1.2 must be the block top's layout and netlist unchanged, which the sign-off
 # command's frozen check does not judge when start and result are equal.
 checks-lp: $(LP_TILE_DEF) $(LP_TOP_DEF)
 	$(call tile_checks,$(LP_TILE_DEF),lp_tile)
@@ -296,7 +296,7 @@ checks-long: $(LONG_TOP_DEF) $(TILE_LEF)
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics in one timer session, for each mode and corner,
-# for the top in build/flat and for its ECO in build/flat_eco. A session takes about 10 GB,
+# for the top in build/flat and for the block top in build/flat_eco. A session takes about 10 GB,
 # so no more than two run side by side.
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
 flat_dir_fjc_top := build/flat
@@ -339,8 +339,7 @@ flat-long: $(foreach run,$(FLAT_RUNS),$(flat_dir_fjc_top_long)/$(run)/pass)
 
 # BOUNDARY TABLE
 # The table of timing across the tile boundaries, class by class, is written from the four flat
-# runs and committed in runs/. The check writes it again under build and compares. The ECO
-# changes nothing across a tile edge, so its table is held to the top's.
+# runs and committed in runs/. The check writes it again under build and compares.
 boundary_table = $(PYTHON) scripts/boundary_table.py --flat $(1) --tile-netlist $(or $(2),$(TILE_DEF:.def=.v))
 
 boundary-table: flat
@@ -350,9 +349,15 @@ check-boundary-table: flat
 	$(call boundary_table,$(flat_dir_fjc_top)) --out $(flat_dir_fjc_top)/boundary_table.rst
 	diff -u runs/boundary_table.rst $(flat_dir_fjc_top)/boundary_table.rst
 
+# The block top of release 1.5 is a layout of its own, and has a table of its own.
+BOUNDARY_TABLE_ECO := runs/boundary_table_eco.rst
+
+boundary-table-eco: flat-eco
+	$(call boundary_table,$(flat_dir_fjc_top_eco)) --out $(BOUNDARY_TABLE_ECO)
+
 check-boundary-table-eco: flat-eco
 	$(call boundary_table,$(flat_dir_fjc_top_eco)) --out $(flat_dir_fjc_top_eco)/boundary_table.rst
-	diff -u runs/boundary_table.rst $(flat_dir_fjc_top_eco)/boundary_table.rst
+	diff -u $(BOUNDARY_TABLE_ECO) $(flat_dir_fjc_top_eco)/boundary_table.rst
 
 # The 1.6 GHz grade has a table of its own, committed beside the first.
 BOUNDARY_TABLE_FAST := runs/boundary_table_fast.rst
@@ -375,17 +380,17 @@ check-boundary-table-long: flat-long
 	diff -u $(BOUNDARY_TABLE_LONG) $(flat_dir_fjc_top_long)/boundary_table.rst
 
 # Release 1.2 keeps every cell on the tile's port paths, but rerouting moves some of their wires
-# by a few tenths of a picosecond. Its flat timing is held to release 1.1's instead: the worst
+# by a few tenths of a picosecond. Its flat timing is held to the block top's instead: the worst
 # setup and hold of every run, and the tightest class of the committed table, must not fall.
 check-margins-lp: flat-lp flat-eco
 	$(call boundary_table,$(flat_dir_fjc_top_lp),$(LP_TILE_DEF:.def=.v)) --out $(flat_dir_fjc_top_lp)/boundary_table.rst
 	$(OWN) lp_margins $(PYTHON) scripts/check_margins.py --reference-flat $(flat_dir_fjc_top_eco) \
-	  --reference-table runs/boundary_table.rst --flat $(flat_dir_fjc_top_lp) --table $(flat_dir_fjc_top_lp)/boundary_table.rst
+	  --reference-table $(BOUNDARY_TABLE_ECO) --flat $(flat_dir_fjc_top_lp) --table $(flat_dir_fjc_top_lp)/boundary_table.rst
 
 # PIN ORDERS
 # The committed pin order of each level is written from its final layout. The check writes
-# it again under build and compares. The ECO keeps the top's pins, so its layout is held to
-# the top's committed order.
+# it again under build and compares. The block top of release 1.5 keeps release 1.0's pins, so
+# its layout is held to the top's committed order.
 PIN_ORDERS := doc/pins
 pin_order = $(PYTHON) scripts/pin_order.py --def build/$(1)/final.def$(if $(filter fjc_top%,$(1)), --lef $(or $(2),$(TILE_LEF)))
 
@@ -488,15 +493,15 @@ release:
 # HAND-OFF
 # Each level's layout, abstract, timing views, netlist, parasitics, stand-alone constraints and
 # pin order go to build/handoff/<level> with a list of their checksums. The pin orders must match
-# the layout that is handed off. Release 1.1 is the tile and the ECO of the top, whose files
-# keep the top's names in build/handoff/fjc_top_eco. Release 1.2 is build/handoff/fjc_tile_lp
+# the layout that is handed off. The block top of release 1.5 (release 1.1's level, with the tile
+# of release 1.0) keeps the top's names in build/handoff/fjc_top_eco. Release 1.2 is build/handoff/fjc_tile_lp
 # and fjc_top_lp, under the levels' own names. Beside each later release, CHANGES.txt says which
 # files differ from the release before, and the hand-off fails if an abstract or pin order does.
 # The 1.6 GHz grade (release 1.3) is build/handoff/fjc_tile_fast and fjc_top_fast. Its CHANGES.txt
 # compares with release 1.0, and the hand-off fails if the top's abstract or either level's pin
 # order differs from release 1.0's. The long-table derivative (release 1.4) is
 # build/handoff/fjc_top_long, under the design's name. Its outline and abstract are its own, its
-# CHANGES.txt compares with release 1.1, and its pin order is its own file, checked against release
+# CHANGES.txt compares with the block top, and its pin order is its own file, checked against release
 # 1.0's sequence (check-pin-orders-long).
 #
 # The stand-alone constraints are written for each level, mode and corner from the project's
@@ -510,6 +515,10 @@ HANDOFF := build/handoff
 HANDOFF_1_2 := eco/handoff-1.2.sha256
 # The grade's files as release 1.3's clean-clone run handed them off, the SPEF aside.
 HANDOFF_1_3 := eco/handoff-1.3.sha256
+# Release 1.5 lays out the block top, and with it release 1.2's top, and the grade's top again, and
+# states the scan capture protocol in every top's shift-mode constraints. Those files leave the
+# checks above, and the rest of releases 1.0 to 1.3 is held to them.
+HANDOFF_RELAID := -e ' fjc_top_eco/' -e ' fjc_top_lp/' -e ' fjc_top_fast/' -e ' fjc_top/fjc_top_shift_'
 HANDOFF_SDC := build/handoff_sdc
 HANDOFF_LEVELS := fjc_tile fjc_top fjc_top_eco fjc_tile_lp fjc_top_lp fjc_tile_fast fjc_top_fast fjc_top_long
 HANDOFF_CASES := func_ss func_ff shift_ss shift_ff
@@ -554,13 +563,19 @@ check-budgets-table: $(call budgets_inputs,fjc_top) $(call budgets_inputs,fjc_to
 	$(call liberty_budgets,fjc_top) --out $(HANDOFF_SDC)/budgets_table.rst
 	diff -u $(BUDGETS_TABLE) $(HANDOFF_SDC)/budgets_table.rst
 	$(call liberty_budgets,fjc_top_eco) --out $(HANDOFF_SDC)/budgets_table_eco.rst
-	diff -u $(BUDGETS_TABLE) $(HANDOFF_SDC)/budgets_table_eco.rst
+	diff -u $(BUDGETS_TABLE_ECO) $(HANDOFF_SDC)/budgets_table_eco.rst
 	$(call liberty_budgets,fjc_top_lp) --out $(HANDOFF_SDC)/budgets_table_lp.rst
 	diff -u $(BUDGETS_TABLE_LP) $(HANDOFF_SDC)/budgets_table_lp.rst
 	$(call liberty_budgets,fjc_top_fast) --grade 1.6 --out $(HANDOFF_SDC)/budgets_table_fast.rst
 	diff -u $(BUDGETS_TABLE_FAST) $(HANDOFF_SDC)/budgets_table_fast.rst
 	$(call liberty_budgets,fjc_top_long) --out $(HANDOFF_SDC)/budgets_table_long.rst
 	diff -u $(BUDGETS_TABLE_LONG) $(HANDOFF_SDC)/budgets_table_long.rst
+
+# The block top of release 1.5 is a layout of its own, with a committed table of its own.
+BUDGETS_TABLE_ECO := doc/budgets_table_1.5.rst
+
+budgets-table-eco: $(call budgets_inputs,fjc_top_eco)
+	$(call liberty_budgets,fjc_top_eco) --out $(BUDGETS_TABLE_ECO)
 
 # Release 1.2's tile moves some of the top's arcs by a picosecond or two (wires beside the kept
 # port paths were routed again), so its top has a committed table of its own.
@@ -630,9 +645,9 @@ handoff: check-pin-orders check-pin-orders-lp check-pin-orders-fast check-pin-or
 	$(call same_pin_order,fjc_top_lp,fjc_top)
 	$(call same_pin_order,fjc_tile_fast,fjc_tile)
 	$(call same_pin_order,fjc_top_fast,fjc_top)
-	cd $(HANDOFF) && sha256sum --check --strict --quiet $(CURDIR)/$(HANDOFF_1_2) \
+	cd $(HANDOFF) && grep -v $(HANDOFF_RELAID) $(CURDIR)/$(HANDOFF_1_2) | sha256sum --check --strict --quiet - \
 	  || { echo "the hand-off of releases 1.0 to 1.2 differs from release 1.2's"; exit 1; }
-	cd $(HANDOFF) && sha256sum --check --strict --quiet $(CURDIR)/$(HANDOFF_1_3) \
+	cd $(HANDOFF) && grep -v $(HANDOFF_RELAID) $(CURDIR)/$(HANDOFF_1_3) | sha256sum --check --strict --quiet - \
 	  || { echo "the hand-off of release 1.3 differs from release 1.3's"; exit 1; }
 	for level in $(HANDOFF_LEVELS); do (cd $(HANDOFF)/$$level && sha256sum * > MANIFEST.sha256) || exit 1; done
 

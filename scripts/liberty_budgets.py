@@ -193,14 +193,14 @@ def read_means(path):
     return means
 
 
-TARGETS = {"fjc_top_lp": "budgets-table-lp", "fjc_top_fast": "budgets-table-fast", "fjc_top_long": "budgets-table-long"}
+TARGETS = {"fjc_top_eco": "budgets-table-eco", "fjc_top_lp": "budgets-table-lp", "fjc_top_fast": "budgets-table-fast", "fjc_top_long": "budgets-table-long"}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--views", default="build/fjc_top/views")
     parser.add_argument("--references", default="build/handoff_sdc")
-    parser.add_argument("--level", default="fjc_top", help="the build folder's level, fjc_top or its ECO")
+    parser.add_argument("--level", default="fjc_top", help="the build folder's level")
     parser.add_argument("--grade", choices=sorted(GRADES), default="1.475", help="core clock grade in GHz")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
