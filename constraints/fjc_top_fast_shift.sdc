@@ -87,13 +87,15 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # CLOCK CROSSINGS
-# The chains never cross between the clocks, and capture pulses one clock at
-# a time, so the register crossings keep the functional bound of one core
-# period.
+# The chains never cross between the clocks, and capture pulses clk and pclk
+# one at a time (Plumbago-FJC integration, section Clocks), so the register
+# crossings keep the functional bound of one core period.
 set_max_delay 625 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 # The same bound for the status levels and acknowledges into the APB domain.
 set_max_delay 625 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
-# The clocks are pulsed apart, so a crossing has no hold requirement.
+# Capture pulses clk and pclk one at a time, never together (Plumbago-FJC
+# integration, section Clocks), so a crossing has no hold requirement.
 set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]
-# The clocks are pulsed apart, so a crossing has no hold requirement.
+# Capture pulses clk and pclk one at a time, never together (Plumbago-FJC
+# integration, section Clocks), so a crossing has no hold requirement.
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]

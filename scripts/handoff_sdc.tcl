@@ -7,10 +7,13 @@
 #               of this session, which is the layout's own final timing of that corner and
 #               mode, to reference.txt. Both files are written under a temporary name and
 #               renamed only when the step passes, so a failed write leaves neither behind.
+#               In shift, a top's file states the capture protocol in a comment directly above
+#               each hold false path between clk and pclk.
 #   STEP=check  reads the hand-off set alone (netlist, parasitics, Liberty of the corner and
 #               the written SDC) into a fresh session, and fails on a constraint that finds
 #               no object, on an unconstrained endpoint, or on a worst slack that differs by
-#               more than 1 ps from reference.txt.
+#               more than 1 ps from reference.txt, and in a top's shift set on a hold false
+#               path between the clocks without the capture protocol above it.
 #
 # The run ends with exit 0 on a pass, 1 on a failure and 2 where it could not run.
 set root [file normalize [file dirname [info script]]/..]
@@ -146,6 +149,56 @@ if {$mode eq "shift"} {
   set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "name == SE"]
 }
 
+# HOLD FALSE PATHS BETWEEN THE CLOCKS
+# In shift, the top's hold false paths between clk and pclk hold only because capture pulses
+# the clocks one at a time, so the hand-off file says so above each of them. A statement of
+# the written file is such a path when it ends on one clock and starts only from registers of
+# the other. The proc returns each one's clock and the index of its first line.
+set states_protocol [expr {$mode eq "shift" && $design eq "fjc_top"}]
+set protocol "# Capture pulses clk and pclk one at a time, never together, so the register crossings between them have no hold requirement."
+proc crossing_false_paths {lines} {
+  set registers {}
+  foreach clock {clk pclk} {
+    foreach cell [all_registers -clock $clock] {
+      dict set registers $clock [get_full_name $cell] 1
+    }
+  }
+  set found {}
+  set statement ""
+  set index 0
+  foreach line $lines {
+    if {$statement eq ""} {
+      set start $index
+    }
+    append statement $line
+    incr index
+    if {[string index $line end] eq "\\"} {
+      set statement [string range $statement 0 end-1]
+      continue
+    }
+    set whole $statement
+    set statement ""
+    if {![regexp {^set_false_path -hold\s+-from (.+)\s+-to \[get_clocks \{(p?clk)\}\]\s*$} $whole -> from clock]} {
+      continue
+    }
+    set other [dict get {clk pclk pclk clk} $clock]
+    set names [regexp -all -inline {get_cells \{([^\}]+)\}} $from]
+    if {![llength $names]} {
+      continue
+    }
+    set crossing 1
+    foreach {- name} $names {
+      if {![dict exists $registers $other $name]} {
+        set crossing 0
+      }
+    }
+    if {$crossing} {
+      lappend found [list $clock $start]
+    }
+  }
+  return $found
+}
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "FIGURE %s setup_slack %.2f ps" $tag $setup]
@@ -171,6 +224,21 @@ if {$step eq "write"} {
     }
     lappend lines $line
   }
+
+  # The statement goes in from the last path up, so that the indices ahead stay valid.
+  if {$states_protocol} {
+    set stated {}
+    foreach path [lsort -integer -decreasing -index 1 [crossing_false_paths $lines]] {
+      lassign $path clock start
+      set lines [linsert $lines $start $protocol]
+      lappend stated $clock
+    }
+    foreach clock {clk pclk} {
+      if {$clock ni $stated} {
+        lappend failures "no hold false path into $clock from the other clock's registers, where the capture protocol is to be stated"
+      }
+    }
+  }
   set text [join $lines "\n"]
 
   # The written file must stand alone: no helper and no Tcl variable. Names in braces may
@@ -195,6 +263,24 @@ if {$step eq "write"} {
   }
   close $file
 } else {
+  if {$states_protocol} {
+    set file [open $sdc_out]
+    set lines [split [read $file] "\n"]
+    close $file
+    set stated {}
+    foreach path [crossing_false_paths $lines] {
+      lassign $path clock start
+      if {[lindex $lines $start-1] ne $protocol} {
+        lappend failures "the hold false path into $clock at line [expr {$start + 1}] has no statement of the capture protocol above it"
+      }
+      lappend stated $clock
+    }
+    foreach clock {clk pclk} {
+      if {$clock ni $stated} {
+        lappend failures "no hold false path into $clock from the other clock's registers"
+      }
+    }
+  }
   set file [open $reference_file]
   set reference [dict create {*}[read $file]]
   close $file

@@ -1,33 +1,42 @@
 #!/usr/bin/env bash
 # Feeds the read-back of the hand-off constraints three faulty copies of the tile's functional
 # SDC at SS, and wants each to fail (exit 1): a port name that finds nothing, a lost input
-# budget, and a setup uncertainty 5 ps off. The good copy must pass. The writing step gets two
+# budget, and a setup uncertainty 5 ps off. The good copy must pass. A copy of the top's shift SDC
+# at SS whose first hold false path between the clocks lost the statement of the capture protocol
+# above it must fail as well, and the top's good copy pass. The writing step gets two
 # faulty copies of the tile's functional constraints, whose budgets the reference-pin
 # replacement cannot resolve, and must fail on each with its own message, leaving nothing
 # in its folder but the log. Runs after make handoff-sdc.
 set -u
 cd "$(dirname "$0")/.."
-good=build/handoff_sdc/fjc_tile_func_ss.sdc
-reference=build/handoff_sdc/fjc_tile_func_ss.reference.txt
-for file in $good $reference; do
+sets=build/handoff_sdc
+for file in $sets/{fjc_tile_func_ss,fjc_top_shift_ss}.{sdc,reference.txt}; do
   [ -r $file ] || { echo "handoff-sdc self-test cannot run: $file is missing"; exit 2; }
 done
 work=build/handoff_sdc_selftest
 failed=0
 
+# run SET NAME EXIT EDIT [MESSAGE]: the check of SET on a copy made by the sed script EDIT must
+# end with EXIT and, where given, log the failure MESSAGE.
 run() {
-  local name=$1 want=$2
+  local set=$1 name=$2 want=$3 message=${5:-}
+  local level_mode=${set%_*}
+  local good=$sets/$set.sdc
   rm -rf $work/$name && mkdir -p $work/$name
-  cp $reference $work/$name/
-  sed -e "$3" $good > $work/$name/fjc_tile_func_ss.sdc
-  if cmp -s $good $work/$name/fjc_tile_func_ss.sdc && [ "$name" != good ]; then
+  cp $sets/$set.reference.txt $work/$name/
+  sed -e "$4" $good > $work/$name/$set.sdc
+  if cmp -s $good $work/$name/$set.sdc && [ $want -ne 0 ]; then
     echo "FAILED  $name: the fault was not made"; failed=1; return
   fi
-  LEVEL=fjc_tile MODE=func CORNER=SS STEP=check OUT=$work/$name \
+  LEVEL=${level_mode%_*} MODE=${level_mode##*_} CORNER=$(echo ${set##*_} | tr a-z A-Z) STEP=check OUT=$work/$name \
     sta -threads 2 -no_init -exit scripts/handoff_sdc.tcl > $work/$name/check.log 2>&1
   local status=$?
-  if [ $status -eq $want ]; then
+  if [ $status -eq $want ] && { [ -z "$message" ] || grep -qE "^FAILED: $message" $work/$name/check.log; }; then
     printf 'ok      %-28s exit %d\n' $name $status
+  elif [ $status -eq $want ]; then
+    printf 'FAILED  %-28s exit %d without the failure wanted: %s\n' $name $status "$message"
+    grep -E '^(FAILED|HANDOFF)' $work/$name/check.log
+    failed=1
   else
     printf 'FAILED  %-28s exit %d, %d wanted\n' $name $status $want
     grep -E '^(FAILED|HANDOFF)' $work/$name/check.log
@@ -35,10 +44,13 @@ run() {
   fi
 }
 
-run good 0 's/^$//'
-run port_not_found 1 '0,/get_ports {adc_data\[0\]}/s/get_ports {adc_data\[0\]}/get_ports {adc_dta[0]}/'
-run input_budget_lost 1 '/-max -add_delay .*get_ports {adc_data\[3\]}/d; /-min -add_delay .*get_ports {adc_data\[3\]}/d'
-run uncertainty_5ps_off 1 's/^set_clock_uncertainty -setup 20.0000 clk/set_clock_uncertainty -setup 25.0000 clk/'
+run fjc_tile_func_ss good 0 's/^$//'
+run fjc_tile_func_ss port_not_found 1 '0,/get_ports {adc_data\[0\]}/s/get_ports {adc_data\[0\]}/get_ports {adc_dta[0]}/'
+run fjc_tile_func_ss input_budget_lost 1 '/-max -add_delay .*get_ports {adc_data\[3\]}/d; /-min -add_delay .*get_ports {adc_data\[3\]}/d'
+run fjc_tile_func_ss uncertainty_5ps_off 1 's/^set_clock_uncertainty -setup 20.0000 clk/set_clock_uncertainty -setup 25.0000 clk/'
+run fjc_top_shift_ss top_shift_good 0 's/^$//'
+run fjc_top_shift_ss capture_protocol_unstated 1 '0,/^# Capture pulses/{/^# Capture pulses/d}' \
+  'the hold false path into p?clk at line [0-9]+ has no statement of the capture protocol above it$'
 
 # WRITING STEP
 # The script reads the constraints from the tree it sits in, so each case gets a scratch tree:
