@@ -73,8 +73,8 @@ First round
      - ``scan_en`` and ``test_mode`` reach the tiles as unregistered buffered
        nets, and ``scan_en`` is timed in ``shift``.
      - ``gaps`` (``test_mode`` reaches every clock gate in one cycle), scan
-       shift simulation with load, one capture pulse and unload through every
-       chain
+       shift simulation with load, capture (one pulse of each clock in turn
+       at a top) and unload through every chain
      - ``gaps`` passed (tile-r05, top-r06). Scan shift simulation passed
        on the final netlists of tile-r05 (4 chains) and top-r06 (13 chains,
        the tiles' netlists included)

@@ -29,6 +29,8 @@ Clocks
 
 - ``clk`` runs at 1.475 GHz and ``pclk`` at up to 100 MHz, with no phase
   relation between them. Neither may stop while its domain is being reset.
+  Either may stop at other times. A crossing bound that needs the stopped
+  clock then counts from its restart.
 - The macro's tree is balanced so that the top's flops, the table macros'
   read clocks and the tiles' flops share one arrival. The insertion from the
   ``clk`` pin is at most 650 ps to every flop. The chip's tree balances the
@@ -75,15 +77,20 @@ top-r06).
   section Ports, gives them.
 - In scan shift both clocks run at 100 MHz and are driven in phase by the
   tester. No chain mixes the two clocks.
+- In scan capture the tester pulses ``clk`` and ``pclk`` one at a time, never
+  together, in the order that the patterns give, and the shift-mode constraints time no hold between the two
+  clocks on that condition. A capture pulse on both clocks at once can fail on
+  good parts at the crossings from ``pclk`` to ``clk``, since ``pclk`` reaches
+  the APB flops about 190 ps before ``clk`` reaches the top's core flops at FF
+  (table above).
 
 Resets
 ======
 
 Both resets are active low, may be asserted at any time and must stay low for
-at least 40 ns, alone or together, with both clocks running (Plumbago-FJC
-interface, section Resets), which is 59 ``clk`` and 4 ``pclk`` periods at
-the fastest clocks; the same length holds from any state at power-up. The macro synchronizes the release
-itself. A reset of one domain leaves the other running, and the table keeps
+at least 40 ns and four ``pclk`` periods, alone or together, with both clocks
+running (Plumbago-FJC interface, section Resets). The same length holds from
+any state at power-up. The macro synchronizes the release itself. A reset of one domain leaves the other running, and the table keeps
 its contents through both.
 
 The bring-up order is:
@@ -95,10 +102,13 @@ The bring-up order is:
 #. Load the table and the configuration, and start the sequence, as below.
 
 After a reset of the core alone, the macro resends the configuration that APB
-holds, and STATUS.BUSY reads 1 until the core has it. The row of the sequence
-is then unknown, so the system must strobe again once BUSY reads 0. After a
-reset of the APB side alone, the configuration returns to its reset values,
-which turn the jitter off at the next pass, and software must write it again.
+holds, and STATUS.BUSY reads 1 until the core has it. Every slot then gets row
+0 until the resent configuration is taken, at a slot that the system cannot
+know, so the system strobes again once a read of STATUS set up after ``rst_n``
+rose shows BUSY 0. After a reset of the APB side alone, the configuration
+returns to its reset values, which turn the jitter off at the next pass.
+Software writes its configuration again, and once BUSY reads 0 the system
+strobes again.
 
 Loading the table and starting the sequence
 ===========================================

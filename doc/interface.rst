@@ -42,7 +42,7 @@ the functional mode (``func``) unless the shift mode is named.
      - 1
      -
      -
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, up to 100 MHz, asynchronous to ``clk``
    * - ``rst_n``
      - in
      - 1
@@ -301,8 +301,10 @@ The sequence is indexed by time. Every slot gets a row, valid or not:
 A pass begins at each slot that gets row 0, and lasts until the next such
 slot. The configuration (JITTER_EN and ROWS_M1) is taken for a whole pass at
 once. A pass that begins at slot c uses the configuration that the core held
-at edge c - 9, where its pointer returned to row 0. Seen from APB, a configuration for which STATUS.BUSY has been
-read as 0 applies to every pass that begins 9 or more edges after that read.
+at edge c - 9, where its pointer returned to row 0. Seen from APB, a
+configuration for which STATUS.BUSY has been read as 0 applies to every pass
+that begins 9 or more edges after the ``pclk`` edge that ends that read's
+setup phase.
 A pass that begins while a configuration is crossing uses the old or the new
 one, never a mixture. ROWS_M1 of the pass in force decides where it wraps.
 
@@ -391,7 +393,8 @@ until the core has taken the configuration, so its reset value is 1.
   row 0 entry 0 after row 127 entry 47. The table itself cannot be read. Its
   contents survive both resets and are undefined after power-up.
 - **STROBE_SEEN** is set by every strobe sampled while the core is out of
-  reset.
+  reset, except while the APB logic is in reset (section Resets). The core
+  edge that sets it for a strobe sampled at edge t is edge t + 1.
 - **SAT_SEEN** is set when, for some slot c and some sample n, the sum
   ``W + J[n]`` lies outside -256 to 255. Before the first delay word after
   the core reset ``W`` is 0, so table entries that saturate on their own set
@@ -402,17 +405,20 @@ until the core has taken the configuration, so its reset value is 1.
 
 .. note::
 
-   This note describes release 1.1. In release 1.0, SAT_SEEN was set only
+   This note describes release 1.5. In release 1.0, SAT_SEEN was set only
    when ``W`` came from a delay word sampled since the core reset, so table
    entries that saturated on their own went unflagged until the first word
-   arrived. Nothing else differs between the two releases.
+   arrived. Releases 1.0 to 1.4 also differ at the resets, as Plumbago-FJC
+   release 1.5, section Changes, lists. Apart from these, the block's function
+   is the same in every release.
 
 APB transfers
 -------------
 
 - Every transfer takes its setup phase and one access phase (no wait states)
   while the APB logic is out of reset. A read returns the registers as they
-  stood at the ``pclk`` edge that ends the setup phase.
+  stood at the ``pclk`` edge that ends the setup phase. If the APB logic is in
+  reset at that edge, the read returns the reset values.
 - ``apb_pready`` is 0 from the moment the APB logic enters reset until it
   leaves it, which is the second ``pclk`` edge after ``presetn`` rises. A
   transfer waits in its access phase until then, and no transfer takes
@@ -427,7 +433,8 @@ Crossing times
 Configuration and status cross between ``pclk`` and ``clk``, so some results
 show after a delay. The bounds below hold with both domains out of reset and
 count ``pclk`` cycles from the edge that ends the access phase of the write,
-or from the core edge that causes the change. A clear of a flag is under way
+or from the core edge that causes the change. The first ``pclk`` edge after
+that edge is cycle 1. A clear of a flag is under way
 from the end of its write's access phase until it has crossed back and forth.
 
 .. list-table::
@@ -440,7 +447,8 @@ from the end of its write's access phase until it has crossed back and forth.
    * - Write to CTRL or SEQ_LEN
      - Any time
      - BUSY = 1 from the next transfer until the core holds the value, at most
-       16 cycles if no other configuration write follows
+       16 cycles if no other configuration write follows. Every write sets
+       BUSY, even one of the value that the core holds
    * - A core edge that sets STROBE_SEEN or SAT_SEEN
      - No clear of the bit is under way
      - The bit reads 1 in every read whose setup phase ends 4 or more cycles
@@ -468,8 +476,9 @@ Resets
 ======
 
 Both resets are asserted asynchronously and released through a synchronizer
-on their own clock. Each must be held low for at least 40 ns with both clocks
-running, alone or together. The same length holds from any state at power-up.
+on their own clock. Each must be held low for at least 40 ns and four ``pclk``
+periods with both clocks running, alone or together. The same length holds
+from any state at power-up.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +493,9 @@ running, alone or together. The same length holds from any state at power-up.
        again from the third edge. ``out_valid`` reads 0 from the third edge
        after the fall until the first block accepted after the reset comes
        out. ``out_data`` may change once, at the second edge after the fall,
-       and then holds. Blocks in flight are lost.
+       and then holds. If ``out_valid`` is 1 at the first or second edge after
+       the fall, ``out_data`` carries the results of the block accepted 13
+       edges earlier. Blocks in flight are lost.
      - ``apb_pready`` is 0 from the fall to the second ``pclk`` edge after the
        rise. The core and its ports keep running.
    * - Core state
@@ -501,21 +512,33 @@ running, alone or together. The same length holds from any state at power-up.
        core has taken them.
    * - Afterwards
      - The core runs with the jitter off until it takes the resent
-       configuration. Rows are then undefined until the next strobe, so the
-       system strobes again once BUSY reads 0.
-     - Software writes its configuration again.
+       configuration. Every slot then gets row 0 until the resent
+       configuration is taken, at a slot that the system cannot know, so the
+       system strobes again once a read of STATUS set up after ``rst_n`` rose
+       shows BUSY 0.
+     - Software writes its configuration again, and once BUSY reads 0 the
+       system strobes again.
+
+Once both domains are out of reset, BUSY reads 0 within 16 ``pclk`` cycles if
+no configuration write follows.
 
 With both resets, each does what the table gives, and the configuration ends
 at its reset values. The table contents are kept in every case. A transfer of
-the configuration or a clear that either reset interrupts is dropped. The
-configuration is sent again once both domains are out of reset, and the core
-never takes a value that is partly old and partly new. An event that the core
-sees while the APB logic is in reset may be lost.
+the configuration that either reset interrupts is dropped. The configuration
+is sent again once both domains are out of reset, and the core never takes a
+value that is partly old and partly new. A clear that ``presetn`` interrupts
+is dropped. A clear that is under way when ``rst_n`` falls, or is written
+while the core is in reset, ends once the core is out of reset, and the reset
+has cleared the flag. STROBE_SEEN and SAT_SEEN stay 0 while the APB logic is
+in reset and up to the second core edge after it leaves reset, so events that
+the core sees then are lost.
 
 Under ``test_mode`` = 1 the synchronizers are bypassed, and ``rst_n`` and
 ``presetn`` reset their domains directly. The core is then in reset at exactly
 the edges where ``rst_n`` is low, ``out_valid`` reads 0 from the third edge
-after the fall, and blocks are taken from the first edge after the rise.
+after the fall, and blocks are taken from the first edge after the rise. The
+clock gates are held open, so ``out_data`` need not hold while ``out_valid``
+is 0.
 
 Requests that meet
 ==================
@@ -528,7 +551,9 @@ Requests that meet
      - Outcome
    * - A TBL_DATA write to the row being read
      - Each entry of that read has its old or its new value, and the order is
-       free. The other entries of the row are not affected.
+       free. The other entries of the row are not affected. Slot c reads its
+       row at core edge c - 8, and a TBL_DATA write takes effect at the first
+       ``pclk`` edge after the one that ends its access phase.
    * - TBL_DATA writes past the end of a row or of the table
      - The index wraps as TBL_DATA describes, and the writes continue at the
        new index.
@@ -551,8 +576,7 @@ Requests that meet
      - As Crossing times gives: an event in or after the core cycle of the
        clear leaves the flag set.
    * - A reset during a configuration transfer or a clear
-     - As Resets gives: the transfer is dropped and the configuration is sent
-       again.
+     - As Resets gives. A configuration transfer is dropped and sent again.
 
 Long-table derivative
 =====================
@@ -562,7 +586,7 @@ jitter pattern is longer. Its table holds 256 rows, so a sequence can be up
 to 12,288 samples. Everything that this note gives for the block holds for the
 derivative as well, with the differences below. The ports, their names and
 widths, the function, the timing at the ports (LATENCY 13, DLY_LEAD 7,
-SYNC_LEAD 10), the resets and the crossing times are those of release 1.1.
+SYNC_LEAD 10), the resets and the crossing times are those of the block.
 
 Normal operation
 ----------------

@@ -291,7 +291,10 @@ Eight ``fakeregfile_128x64`` macros hold the table, each behind the wrapper
 entries of one block. Entry n of a row lies in macro n / 6 (integer division),
 slot n mod 6, bits 10(n mod 6) + 9 to 10(n mod 6) of the word. Bits 63:60 are
 unused. Macro m therefore holds the entries of tiles 2m and 2m + 1. APB writes
-one entry at a time with the macro's bit mask.
+one entry at a time with the macro's bit mask. The write port (enables, row,
+slot and value) is registered in the APB block, so the macros write on the
+``pclk`` edge after the one that completes the transfer, and the APB reset
+reaches the write enables only through that register.
 
 Sequences are whole rows, 1 to 128 of them, which is 48 to 6,144 samples in
 steps of 48. A measured sequence of period P is loaded unrolled to the least
@@ -329,7 +332,11 @@ and hold at SS and FF. The uncertainty is 20 ps for setup and 8 ps for hold,
 with 5% on-chip variation early and late on cells and nets. In ``func``,
 ``scan_en`` and ``test_mode`` are held at 0 by case analysis. In ``shift``
 both clocks run at 100 MHz, ``test_mode`` is held at 1, and ``scan_en`` is
-timed, so that both the shift and the capture pulse are checked.
+timed, so that both the shift and the capture pulse are checked. Capture
+pulses ``clk`` and ``pclk`` one at a time, never together, so the register
+crossings between them keep their functional bound and have no hold check in
+``shift`` either. The integration notes state this to the tester, and the
+scan shift simulation captures that way.
 
 Clock tree
 ----------
@@ -407,7 +414,7 @@ Crossings
        cycle of the clear wins.
    * - Reset state of each domain
      - A level passed to the other domain, which resends the configuration
-       (APB side) or clears the flags (core side)
+       (APB side) or holds the flags at 0 (core side)
    * - Table
      - The two-clock macro itself
    * - ``rst_n``, ``presetn``
@@ -435,7 +442,7 @@ inside ``fjc_reset_sync``. Written as RTL, it was merged by synthesis into an
 registers and the table's write enables while ``test_mode`` was low. The
 crossing check of run top-r03 found 210 such paths, and passed in top-r04.
 
-The minimum reset length of 40 ns (four ``pclk`` periods) covers the
+The minimum reset length, four ``pclk`` periods and at least 40 ns, covers the
 synchronizers, the crossing of each domain's reset state, and the flush of the
 delay pipeline and pre-skew to zero delays, which takes 13 core cycles (under
 9 ns).
@@ -491,8 +498,9 @@ flops of the two reset synchronizers are not scanned.
 The chain lengths are those of the routed tile of run tile-r05 and the routed
 top of run top-r05, as the project's floorplan check traces them. A row chain
 also passes eight lockup latches. The scan shift simulation flushes every
-chain, and then loads, gives one capture pulse and unloads, so that a late
-``scan_en`` shows.
+chain, and then loads, captures and unloads, so that a late ``scan_en``
+shows. At a top it captures with a pulse of ``clk`` and then one of ``pclk``,
+and checks each flop against its D before its own clock's edge.
 
 Floorplan
 =========
@@ -1897,3 +1905,52 @@ block top's mutants (about six minutes), whose RTL is release 1.0's and has
 not changed, move from CI to that level's whole sign-off, which runs them in
 make signoff and make release. A clean clone of c64560f then passed CI in
 23.4 minutes.
+
+Release 1.5 reset mends
+=======================
+
+Release 1.5 mends four faults at the resets of the APB registers
+(``fjc_apb_regs``) and of the core ends of the crossings (``fjc_core_regs``),
+in every top that carries these files after release 1.0: the block top, the
+1.6 GHz grade's top and the long-table derivative. Release 1.0's top keeps its
+locked RTL. The function at the ports is otherwise unchanged, and so are the
+tiles.
+
+- **A clear of a flag in the first cycles after a core reset.** The APB side
+  dropped a clear while it saw the core in reset, which it does for two to
+  three ``pclk`` edges after the core has left reset. The clear now waits for
+  the core, so it removes every event before it.
+- **A flag that read 1 and then 0.** While the APB logic was in reset, the
+  core loaded each flag with that cycle's events alone, so an event made a
+  flag one core cycle wide, and the ``pclk`` synchronizer could sample it as
+  the APB logic left reset. The core now holds the flags at 0 while it sees
+  the APB side in reset, so they cross as levels at all times. Events in that
+  time are lost (Plumbago-FJC interface, section Resets).
+- **Stale read data.** A read whose setup phase ended at the first ``pclk``
+  edge of an APB reset took the registers' old values, since they reset at
+  that same edge. The read mux now gives the reset values while the APB logic
+  is in reset.
+- **An asynchronous write enable.** The macros' write enables were formed
+  with the APB reset state, which falls as soon as ``presetn`` falls, so a
+  fall inside a macro's setup or hold window could corrupt an entry. The
+  write port is now registered (section Jitter table): the enables change only
+  at ``pclk`` edges, and a TBL_DATA write that meets ``presetn`` either stores
+  its value or has no effect. The macros write one ``pclk`` edge later than
+  before.
+
+The shift mode's hold exception between ``pclk`` and ``clk`` rests on a
+capture of one clock at a time (section Clocks and modes). The integration
+notes and the hand-off constraints state it, and the scan shift simulation
+captures that way.
+
+The RTL change is one more patch in ``eco/``, applied to the copy under
+``build/eco`` that the block top and the grade read, and through it to the
+derivative's copy under ``build/long``. It adds 31 registers to the block's
+top (the registered write port) and 32 to the derivative's. Each changed top
+is laid out again from synthesis by the top's own stage scripts with its
+release's settings. For the block top this replaces release 1.1's ECO in
+metal, whose script stays in the tree and runs at commit b298917. Release
+1.2's top takes the block top's layout as before. Three new testbench runs,
+written from the interface, fail on the earlier RTL and pass on the mended
+one, and the crossing report shows ``presetn`` reaching the macros' write
+enables before the mend and not after it.
