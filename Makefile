@@ -23,7 +23,7 @@ include tools/long.mk
   budgets-table budgets-table-eco check-budgets-table release checks-lp flat-lp check-margins-lp check-pin-orders-lp power-breakdown budgets-table-lp \
   checks-fast flat-fast boundary-table-fast check-boundary-table-fast check-pin-orders-fast budgets-table-fast xor-arcs grade-timing readme-picture-fast \
   checks-long flat-long boundary-table-long check-boundary-table-long pin-orders-long check-pin-orders-long budgets-table-long \
-  readme-picture-long
+  readme-picture-long readme-picture-eco
 
 help:
 	@echo "make model | bench | mutants | layout | early | checks | check-scripts | eq | flat | own | ci | signoff | release | views"
@@ -441,8 +441,9 @@ ci: model check-scripts bench mutants layout early checks checks-lp checks-fast 
 	@echo "ci: all steps passed"
 
 # WHOLE SIGN-OFF
-# The command judges the tile, the top of release 1.0, its ECO (release 1.1), release 1.2's
-# tile and top, the 1.6 GHz grade's tile and top, and the long-table derivative's top (release 1.4).
+# The command judges the tile and the top of release 1.0, the block top (release 1.5, level
+# fjc_top_eco), release 1.2's tile and top, the 1.6 GHz grade's tile and top, and the long-table
+# derivative's top.
 # The project's own scripts cover the rest on each top alike: the floorplan checks, flat timing
 # and the boundary table, scan shift and four-state reset simulation on the final netlists,
 # equivalence and the pin orders. Every step runs, and the target fails at the end if any
@@ -471,7 +472,7 @@ signoff: layout views eco-sources long-sources fjc_top_eco-synth
 	signoff run signoff/fjc_top_long.toml -j $(SIGNOFF_CORES) $(call lp_flags,fjc_top_long) || status=1; \
 	$(MAKE) -k own -j 2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi; \
-	echo "signoff: releases 1.0 to 1.4 and the own checks ran; see each verdict above"
+	echo "signoff: releases 1.0 to 1.5 and the own checks ran; see each verdict above"
 
 # POWER BREAKDOWN
 # The tile's power at the workload by class, from the layout, typical parasitics and activity
@@ -656,6 +657,11 @@ handoff: check-pin-orders check-pin-orders-lp check-pin-orders-fast check-pin-or
 readme-picture: build/fjc_top/final.def
 	RESULTS_DIR=build/fjc_top PICTURE_FILE=doc/fjc_top_layout.png PICTURE_RESOLUTION=0.45 \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl > build/fjc_top/logs/readme_png.log 2>&1
+
+# The block top of release 1.5, for the README.
+readme-picture-eco: build/fjc_top_eco/final.def
+	RESULTS_DIR=build/fjc_top_eco PICTURE_FILE=doc/fjc_top_eco_layout.png PICTURE_RESOLUTION=0.45 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl > build/fjc_top_eco/logs/readme_png.log 2>&1
 
 # The 1.6 GHz grade's routed top, for the README's grade section.
 readme-picture-fast: build/fjc_top_fast/final.def $(fast_tile_views)

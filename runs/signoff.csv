@@ -71,53 +71,53 @@ fjc_top_eco,bench_cycles,6632
 fjc_top_eco,bench_samples_per_cycle,48
 fjc_top_eco,bench_workload_end_ns,4485
 fjc_top_eco,bench_workload_start_ns,3241.5
-fjc_top_eco,cell_area_um2,1844.71
+fjc_top_eco,cell_area_um2,1888.71
 fjc_top_eco,core_area_um2,71865
 fjc_top_eco,die_area_um2,72160.7
-fjc_top_eco,excepted_endpoints,514
+fjc_top_eco,excepted_endpoints,560
 fjc_top_eco,exceptions,19
-fjc_top_eco,hold_slack_ns,0.006497
+fjc_top_eco,hold_slack_ns,0.0051
 fjc_top_eco,max_delays_ns,10.6779
 fjc_top_eco,period_ns,0.6779
-fjc_top_eco,power_mw,331.602
-fjc_top_eco,setup_slack_ns,0.016118
-fjc_top_eco,synth_cells,7494
-fjc_top_eco,timed_endpoints,28062
-fjc_top_eco,wire_length_um,97209.3
+fjc_top_eco,power_mw,332.142
+fjc_top_eco,setup_slack_ns,0.034913
+fjc_top_eco,synth_cells,7487
+fjc_top_eco,timed_endpoints,28211
+fjc_top_eco,wire_length_um,98465.9
 fjc_top_fast,bench_cycles,6985
 fjc_top_fast,bench_samples_per_cycle,48
 fjc_top_fast,bench_workload_end_ns,4362
 fjc_top_fast,bench_workload_start_ns,3238.9
-fjc_top_fast,cell_area_um2,1857.33
+fjc_top_fast,cell_area_um2,1837.21
 fjc_top_fast,core_area_um2,71865
 fjc_top_fast,die_area_um2,72160.7
-fjc_top_fast,excepted_endpoints,514
+fjc_top_fast,excepted_endpoints,560
 fjc_top_fast,exceptions,19
-fjc_top_fast,hold_slack_ns,0.002875
+fjc_top_fast,hold_slack_ns,0.003095
 fjc_top_fast,max_delays_ns,10.625
 fjc_top_fast,period_ns,0.625
-fjc_top_fast,power_mw,365.861
-fjc_top_fast,setup_slack_ns,0.015458
-fjc_top_fast,synth_cells,7724
-fjc_top_fast,timed_endpoints,28056
-fjc_top_fast,wire_length_um,98415.8
+fjc_top_fast,power_mw,365.842
+fjc_top_fast,setup_slack_ns,0.014518
+fjc_top_fast,synth_cells,7554
+fjc_top_fast,timed_endpoints,28211
+fjc_top_fast,wire_length_um,99166
 fjc_top_long,bench_cycles,6632
 fjc_top_long,bench_samples_per_cycle,48
 fjc_top_long,bench_workload_end_ns,4485
 fjc_top_long,bench_workload_start_ns,3241.5
-fjc_top_long,cell_area_um2,1943.48
+fjc_top_long,cell_area_um2,1942.95
 fjc_top_long,core_area_um2,77307
 fjc_top_long,die_area_um2,77625.1
-fjc_top_long,excepted_endpoints,546
+fjc_top_long,excepted_endpoints,578
 fjc_top_long,exceptions,19
-fjc_top_long,hold_slack_ns,0.00443
+fjc_top_long,hold_slack_ns,0.006925
 fjc_top_long,max_delays_ns,10.6779
 fjc_top_long,period_ns,0.6779
-fjc_top_long,power_mw,382.978
-fjc_top_long,setup_slack_ns,0.033905
-fjc_top_long,synth_cells,7449
-fjc_top_long,timed_endpoints,30267
-fjc_top_long,wire_length_um,112486
+fjc_top_long,power_mw,382.941
+fjc_top_long,setup_slack_ns,0.031161
+fjc_top_long,synth_cells,7543
+fjc_top_long,timed_endpoints,30427
+fjc_top_long,wire_length_um,113884
 fjc_top_lp,bench_cycles,6632
 fjc_top_lp,bench_samples_per_cycle,48
 fjc_top_lp,bench_workload_end_ns,4485
