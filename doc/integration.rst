@@ -190,7 +190,7 @@ Leakage is 1.05 mW of the top's figure and 0.02 mW of a tile's, at TT. The
 slow and fast corners' power was not run.
 
 Release 1.2 recovers power in the tile only (run lp-r01), and its top is
-release 1.1's layout with that tile:
+the block top's layout with that tile:
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +203,9 @@ release 1.1's layout with that tile:
      - 16.23 mW
      - run lp-r01, against 16.81 mW in release 1.0 and the goal of 15.13 mW
    * - Whole block as sign-off counts it
-     - 322.3 mW
-     - run lp-r01 at the top: release 1.1's figure less sixteen times
+     - 322.8 mW
+     - sign-off of release 1.2's top on release 1.5's block top layout
+       (record resets-r01): the block top's figure less sixteen times
        0.58 mW; an estimate, as above
 
 APB
@@ -271,8 +272,10 @@ Open items
   checked.
 - The top's utilization is 64.87% by the project's check, inside the
   specification's 62 +/- 3% by 0.13 points.
-- Hold is thin at the top: 6.5 ps at FF, on a scan link between two table
-  registers (sign-off and flat timing agree).
+- Hold is thin at the top: 6.5 ps at FF in release 1.0, on a scan link
+  between two table registers (sign-off and flat timing agree, top-r06), and
+  in release 1.5's block top 5.1 ps by sign-off and 3.3 ps in flat timing,
+  from an ``adc_data`` input into a tile's exchange register (eco-r02).
 - Under ``test_mode``, ``out_valid`` at the first edge after a reset's fall
   and the APB side's response to a reset shorter than a ``pclk`` period are
   not specified, and the testbench leaves them open.
@@ -318,25 +321,28 @@ also holds ``MANIFEST.sha256``, the checksums of every file in it. The chip
 places ``fjc_top``, whose GDS already contains the tiles. The tile's own files
 come with it for hierarchical timing and for checks inside the top.
 
-Release 1.1 is the tile and the ECO of the top in ``fjc_top_eco``, whose
-files keep the names of the top's. ``fjc_top`` holds release 1.0's top, for
-comparison. ``fjc_top_eco/CHANGES.txt`` says which files differ from release
-1.0's. The abstract and the pin order must not differ, and ``make handoff``
-fails if they do. The layout, netlist, parasitics and timing models change
-with the ECO's wiring, and the constraint files are written again on its
-layout. The tile's files are those of release 1.0.
+The block top of release 1.5 is in ``fjc_top_eco`` (the level of release
+1.1, whose ECO it replaces), with release 1.0's tile, and its files keep the
+names of the top's. ``fjc_top`` holds release 1.0's top, for comparison.
+``fjc_top_eco/CHANGES.txt`` says which files differ from release 1.0's. The
+abstract and the pin order must not differ, and ``make handoff`` fails if
+they do. The layout, netlist, parasitics, timing models and constraint files
+are those of the new layout (section Release 1.5).
 
 Release 1.2 is in ``fjc_tile_lp`` and ``fjc_top_lp`` and release 1.3 in
 ``fjc_tile_fast`` and ``fjc_top_fast``, under the levels' own design names.
-Their ``CHANGES.txt`` compares release 1.2 with release 1.1 and release 1.3
-with release 1.0. The block's abstract must equal release 1.0's, and the pin
+Their ``CHANGES.txt`` compares release 1.2's top with the block top and the
+grade with release 1.0. The block's abstract must equal release 1.0's, and the pin
 order that ``make pin-orders`` writes from each later release's own layout
 must equal release 1.0's committed file, the first line, which names the
 layout, aside. Each folder carries the committed pin order. ``make handoff``
-also holds every file of releases 1.0 to 1.2 to the checksums of release
-1.2's clean-clone run (``eco/handoff-1.2.sha256``), the SPEF aside, since its
-header carries the date, so that a change of a shared script cannot move an
-earlier release unseen.
+also holds the files of releases 1.0 to 1.3 to the checksums of release
+1.2's and 1.3's clean-clone runs (``eco/handoff-1.2.sha256`` and
+``eco/handoff-1.3.sha256``), the SPEF aside, since its header carries the
+date, so that a change of a shared script cannot move an earlier release
+unseen. The tops that release 1.5 lays out again, and every top's shift-mode
+constraints, which now state the capture protocol, are left out of those
+lists.
 
 .. list-table::
    :header-rows: 1
@@ -423,11 +429,34 @@ along the edge (``adc_data[720]``, ``adc_data[0]``, ``adc_data[721]`` and so
 on under column 0), and the pattern repeats at the column pitch of
 63.936 um.
 
+Release 1.5
+===========
+
+Release 1.5 mends four faults at the resets in the block top, the grade and
+the derivative, and each was laid out again (Plumbago-FJC release 1.5). For
+the chip, the function at the resets is as Plumbago-FJC interface, section
+Resets, now gives it, and a TBL_DATA write reaches the macros one ``pclk``
+edge after its transfer. The outline, pins, pin order and abstract are those
+of the earlier releases. The block top's figures (run eco-r02):
+
+- The mean clock arrival at the block's registers, from which the port
+  budgets count, is 393.4 ps at SS and 250.3 ps at FF for ``clk``, and
+  92.7 and 55.4 ps for ``pclk``.
+- Flat timing reads 351.8 to 428.5 ps of insertion at SS and 226.8 to
+  276.3 ps at FF, under the 650 ps cap.
+- The block draws 332.14 mW at the sustained workload, TT, with a static drop
+  of 1.23%. Both are estimates.
+
+The block top's view against its budgets, at SS and FF:
+
+.. include:: budgets_table_1.5.rst
+
 1.6 GHz grade
 =============
 
 Release 1.3 is the block at 1.6 GHz (``build/handoff/fjc_top_fast``, with its
-tile in ``build/handoff/fjc_tile_fast``). Its abstract, pins and pin order
+tile in ``build/handoff/fjc_tile_fast``), and release 1.5 lays its top out again.
+Its abstract, pins and pin order
 are release 1.0's, so it takes the same place in the floorplan and the same
 wiring. What differs for the chip:
 
@@ -437,12 +466,12 @@ wiring. What differs for the chip:
   342 ps for the delay word and strobe and 282 ps for the output bus,
   counted from the mean clock arrival at the block's registers as before. The
   APB and scan budgets are unchanged.
-- Insertion delay to the block's registers is 357.3 to 433.3 ps at SS and
-  230.8 to 280.0 ps at FF (flat timing, run fast-r01), under the 650 ps cap.
-- The block draws 365.9 mW at the sustained workload, TT, and its static
-  drop is 1.36% with the bumps of the top's grid (sign-off, run fast-r01).
+- Insertion delay to the block's registers is 363.4 to 441.7 ps at SS and
+  233.1 to 287.6 ps at FF (flat timing, run fast-r02), under the 650 ps cap.
+- The block draws 365.84 mW at the sustained workload, TT, and its static
+  drop is 1.30% with the bumps of the top's grid (sign-off, run fast-r02).
   Both are estimates, since the table macros have a typical-only view. One
-  tile draws 18.73 mW with a drop of 0.35%.
+  tile draws 18.73 mW with a drop of 0.35% (fast-r01).
 - The hand-off constraints of the grade are written from its own
   constraints (``fjc_top_fast_*.sdc`` in the hand-off folder), each budget
   counted from a named reference register, as for the earlier releases.
@@ -456,9 +485,9 @@ Long-table derivative
 
 Release 1.4 is ``fjc_top_long``, the block with a jitter table of 256 rows
 for sequences of up to 12,288 samples (``build/handoff/fjc_top_long``, under
-the design's name ``fjc_top``, with release 1.0's tile). Its function,
-ports, port budgets and clocking are release 1.1's. What differs for the
-chip:
+the design's name ``fjc_top``, with release 1.0's tile), laid out again in
+release 1.5. Its function, ports, port budgets and clocking are the block's.
+What differs for the chip:
 
 - **Outline.** 589.140 by 131.760 um (77,625.1 um2), 41.472 um wider than
   the block, with an abstract of its own. The supply pins are the M9 straps,
@@ -494,13 +523,13 @@ chip:
   A full table is 12,288 TBL_DATA writes, about 246 us at 100 MHz with no
   wait states.
 - **Clock.** The port budgets count from the mean clock arrival at the
-  block's registers, as before, which lies later in the derivative: 396.3 ps
-  at SS and 255.7 ps at FF, against 380.2 and 241.6 ps in the block. Flat
-  timing reads 364.7 to 443.2 ps of insertion at SS, under the 650 ps cap
-  (run long-r02).
-- **Power.** 382.98 mW at the sustained workload, TT, against 331.6 mW, and a
-  static drop of 1.14% on VDD and 1.29% on VSS against the top's share of
-  1.5% (run long-r02). Both are estimates, since the sixteen table macros
+  block's registers, as before, which lies later in the derivative: 415.1 ps
+  at SS and 269.5 ps at FF, against 393.4 and 250.3 ps in the block top of
+  release 1.5. Flat timing reads 362.0 to 451.9 ps of insertion at SS, under
+  the 650 ps cap (run long-r03).
+- **Power.** 382.94 mW at the sustained workload, TT, against 332.14 mW, and
+  a static drop of 1.14% on VDD and 1.29% on VSS against the top's share of
+  1.5% (run long-r03). Both are estimates, since the sixteen table macros
   count 2 mW each by assumption.
 
 The derivative's top view against its budgets, at SS and FF:

@@ -83,6 +83,7 @@ Final, layout timing       +31.3 / +4.9    +14.3 / +3.0    +32.4 / +5.0
 Routing violations         0               0               0
 ========================  ==============  ==============  ==============
 
+Synthesis counts its own cells; sign-off counts 7,487, 7,554 and 7,543 in the same netlists.
 The misses before the tree's repair were closed by it and by global route, as in the earlier
 runs. At the tree stage the top's registers trailed the tiles' flops by 17 to 19 ps in the block and
 by 15 to 18 ps in the derivative (release 1.0: 5 ps), inside the stage's 20 ps stop. The block
@@ -137,4 +138,6 @@ Utilization, SLVT share            64.87%, 13.68%   64.21%, 9.11%    32.67%, 7.6
   mode, against the block top's +3.3 ps on the same path (``adc_data[172]`` into tile 3's
   ``u_exchange.samples_a[28]``), so ``check-margins-lp`` fails: ``FAIL worst hold_slack: 3.1 ps
   (shift_ff) against 3.3 ps (shift_ff)``. The recovered tile passes that input 0.2 ps faster. It
-  is a listed miss, and release 1.2 stays unsigned.
+  is a listed miss, and release 1.2 stays unsigned. Its sign-off with ``--record`` reads SIGNOFF
+  OPEN on its listed rows only (goals: 322.8 mW against 305.25 mW; levels), setup +34.9 ps and
+  hold +5.1 ps as the block top's; release 1.2's tile reads OPEN on its power goal as before.

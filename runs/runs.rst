@@ -30,6 +30,11 @@ lp-r02      2026-12-25  fjc_tile  detailed route   16.5      0.0       7.4      
 lp-r03      2026-12-25  fjc_tile  detailed route   7.2       0.0       6.8       0           0      2310.5 um2
 fast-r01    2026-12-25  fjc_tile  sign-off (1.3)   9.4       0.0       4.1       0           0      2328.0 um2
 fast-r01    2026-12-25  fjc_top   sign-off (1.3)   15.5      0.0       2.9       0           0      1857.3 um2
+long-r01    2026-12-25  fjc_top   sign-off (1.4)   13.8      0.0       6.1       0           48     1928.1 um2
+long-r02    2026-12-25  fjc_top   sign-off (1.4)   33.9      0.0       4.4       0           0      1943.5 um2
+eco-r02     2026-12-26  fjc_top   sign-off (1.5)   34.9      0.0       5.1       0           0      1888.7 um2
+fast-r02    2026-12-26  fjc_top   sign-off (1.5)   14.5      0.0       3.1       0           0      1837.2 um2
+long-r03    2026-12-26  fjc_top   sign-off (1.5)   31.2      0.0       6.9       0           0      1942.9 um2
 ==========  ==========  ========  ===============  ========  ========  ========  ==========  =====  ==========
 
 - tile-p01: placed with ideal clocks. The scan chains were not stitched yet.
@@ -115,6 +120,11 @@ checkout's (record release-1.3).
 - long-r02: straps kept off the row ends as well, the register tree's tap a BUFx12f, every tile
   given tile 0's hold margin in repair, and the derivative's testbench. SIGNOFF PASS, setup
   +33.9 ps and hold +4.4 ps, every own script passed (record long-r02).
+- eco-r02, fast-r02, long-r03: release 1.5, the reset mends in the APB registers and the core
+  ends of the crossings. The block top (level fjc_top_eco) laid out from synthesis in place of
+  release 1.1's ECO, and the grade's top and the derivative laid out again, each with its
+  release's settings. SIGNOFF PASS with --record for all three; release 1.2's top on the block
+  top's layout fails its own margin check by 0.2 ps of flat hold (record resets-r01).
 
 Release 1.4 (commit 2a8273c): a clean clone ran ``make release`` in one piece in 144 minutes,
 SIGNOFF PASS with the release bars for fjc_tile, fjc_top, fjc_top_eco, fjc_tile_fast, fjc_top_fast

@@ -12,14 +12,14 @@ synth = "build/fjc_top_eco/1_synth.v"
 def = "build/fjc_top_lp/final.def"
 gds = "build/fjc_top_lp/final.gds"
 
-# RELEASE 1.1 LAYOUT
-# The top of release 1.1 is kept whole, and only the tile's layout and views differ. The frozen
-# check compares a changed layout with its start, so it has nothing to judge here. The own checks
-# lp_top_frozen and lp_top_netlist hold the DEF and netlist to release 1.1's.
+# BLOCK TOP LAYOUT
+# The block top's layout (fjc_top_eco) is kept whole, and only the tile's layout and views differ.
+# The frozen check compares a changed layout with its start, so it has nothing to judge here. The
+# own checks lp_top_frozen and lp_top_netlist hold the DEF and netlist to the block top's.
 
 # POWER PLAN
-# Release 1.1's own cells and macros (331.60 mW less sixteen tiles at 16.811 mW) and sixteen
-# tiles at 15.13 mW.
+# The block top's own cells and macros (332.14 mW less sixteen tiles at 16.811 mW, run eco-r02)
+# and sixteen tiles at 15.13 mW.
 [[goal]]
 figure = "power_mw"
-max = 304.71
+max = 305.25
