@@ -24,8 +24,8 @@ sources of commit a820c42 (runs eco-r02, fast-r02 and long-r03, record `runs/res
 and from the project's own scripts on the same layouts. Release 1.0's and the grade tile's
 figures were confirmed by the clean-clone release runs of 35f7454 and ccbcfb6. Figures through
 the table macros rest on their typical-only view and are estimates (E). Releases are named by
-commit: 1.0 is 0b01354, 1.1 is 35f7454, 1.2 is b482751, 1.3 is ccbcfb6, 1.4 is 2a8273c and 1.5 is
-RELEASE_COMMIT. The figures of releases 1.1, 1.3 and 1.4 are in their release notes.
+commit: 1.0 is 0b01354, 1.1 is 35f7454, 1.2 is b482751, 1.3 is ccbcfb6, 1.4 is 2a8273c, and 1.5 is the
+commit that its release record names. The figures of releases 1.1, 1.3 and 1.4 are in their release notes.
 
 | Target | Limit | 1.0: fjc_tile / fjc_top, 1.475 GHz | 1.5: block top (fjc_top_eco) | 1.5: grade, fjc_tile_fast / fjc_top_fast, 1.6 GHz | 1.5: fjc_top_long |
 |---|---|---|---|---|---|
@@ -78,7 +78,8 @@ Open:
 - A core reset of one edge under `test_mode` can leave a stale table row that sets SAT_SEEN (EC-8).
 - A mutant of the APB error flag outside the access phase survives in the control-logic draws;
   APB3 gives PSLVERR no meaning there, so no test can see it.
-- RELEASE_OPEN
+- Release 1.5's figures come from runs in a working checkout; no clean-clone release run of it
+  had ended at this commit.
 
 ## Building and testing
 
