@@ -89,7 +89,7 @@ registers, and the worst hold path a scan link between two table registers;
 the ECO touches neither.
 
 The saturation flag's own figures come from ``scripts/sat_flag_timing.tcl``
-(``make sat-flag-timing``). It times the D input of
+(``make sat-flag-timing``, built up to commit b298917). It times the D input of
 ``u_formation.saturation`` in each layout's final database with its SPEF and
 the functional constraints, one corner a session, and writes to
 ``build/sat_flag_timing``:
