@@ -1015,7 +1015,9 @@ tape-out. The release 1.0 RTL, testbench and flow stay as they are, so that
 ``make`` still rebuilds release 1.0. The RTL and testbench changes are
 patches in ``eco/``, applied to a copy under ``build/eco``, and the change
 to the layout is a script on the routed top of release 1.0
-(``flow/top/eco.tcl``).
+(``flow/top/eco.tcl``). Release 1.5 lays the block top out again from
+synthesis (section Release 1.5 reset mends), so the script is no longer
+built. It runs at commit b298917.
 
 What changes in the netlist
 ---------------------------
