@@ -129,7 +129,16 @@ Utilization, SLVT share            64.87%, 13.68%   64.21%, 9.11%    32.67%, 7.6
   into the table macros' read port (13.4 ps) and write port (13.5 ps); the write port keeps
   9.2 ns of setup, since it is now a register-to-macro path of one ``pclk`` period.
 - Scan shift through every chain, with capture of ``clk`` and then ``pclk``, passed on every
-  level; in each top one to three ``pclk`` flops see a D that the ``clk`` pulse changed. The
+  level; in each top one to three ``pclk`` flops see a D that the ``clk`` pulse changed, which a
+  capture of both clocks at once would have taken otherwise (block, grade, derivative):
+
+  .. code-block:: text
+
+     capture of chain 12: 109 of 109 bits known and right, 37 of them new, 2 with a D that the clk pulse changed
+     capture of chain 12: 109 of 109 bits known and right, 32 of them new, 1 with a D that the clk pulse changed
+     capture of chain 12: 113 of 113 bits known and right, 34 of them new, 3 with a D that the clk pulse changed
+
+  The
   four-state reset check on the RTL and the final netlists, equivalence of every final netlist,
   the floorplan checks, alignment and the pin orders passed.
 - Budgets tables: ``doc/budgets_table_1.5.rst`` (block top), and the tables of release 1.2's top,
