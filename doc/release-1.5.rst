@@ -2,7 +2,7 @@
 Plumbago-FJC release 1.5
 ========================
 
-Release 1.5 is the commit that its clean-clone release record names. It mends four faults at the resets of the APB registers and
+Release 1.5 is commit e9c4f5e (the commits after it add only records and documents). It mends four faults at the resets of the APB registers and
 the core ends of the crossings, in every top that carries them after release 1.0: the block top
 (level ``fjc_top_eco``, which keeps release 1.1's name), the 1.6 GHz grade's top
 (``fjc_top_fast``) and the long-table derivative (``fjc_top_long``). It also states the scan
@@ -83,7 +83,10 @@ Utilization, SLVT (own scripts)     64.87%, 13.68%  64.21%, 9.11%   32.67%, 7.67
 Flat hold at FF                     +3.3 ps         +7.1 ps         +1.6 ps
 ==================================  ==============  ==============  ==============
 
-Release 1.0's tile and the grade's tile passed the whole sign-off again with the release bars,
+A clean clone of e9c4f5e ran ``make release`` and ``make handoff`` (record
+``runs/release-1.5.rst``): every sign-off figure equalled the committed record, every level's
+hand-off files equalled the working checkout's, and the release ended with the one listed miss
+below. Release 1.0's tile and the grade's tile passed the whole sign-off again with the release bars,
 unchanged. Release 1.2's tile and top stay OPEN on their listed rows only. The project's own
 scripts pass on every top: flat timing in both modes at SS and FF, the boundary tables
 (``runs/boundary_table_eco.rst`` for the block top), scan shift with capture of one clock at a
@@ -100,8 +103,8 @@ Hand-off
 1.0. The checksum lists of releases 1.2 and 1.3 still hold every file that release 1.5 does not
 lay out again: the tiles, release 1.0's top (its shift-mode constraints aside) and release 1.2's
 tile. A changed byte in one of them still stops the hand-off (seen with a changed tile netlist).
-Checksums of the working checkout's ``make handoff`` of the re-laid tops (SPEF aside, whose
-header carries the date):
+Checksums of the re-laid tops' hand-off files, equal in the working checkout's and the clean
+clone's ``make handoff`` (SPEF aside, whose header carries the date):
 
 .. code-block:: text
 

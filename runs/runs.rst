@@ -131,3 +131,11 @@ SIGNOFF PASS with the release bars for fjc_tile, fjc_top, fjc_top_eco, fjc_tile_
 and fjc_top_long, SIGNOFF OPEN for fjc_tile_lp and fjc_top_lp on their listed rows only, every own
 script and the hand-off passed, and every sign-off figure equalled the committed record (record
 release-1.4).
+
+Release 1.5 (commit e9c4f5e): a clean clone ran ``make release`` in 115 minutes, SIGNOFF PASS with
+the release bars for fjc_tile, fjc_top, fjc_top_eco, fjc_tile_fast, fjc_top_fast and
+fjc_top_long, SIGNOFF OPEN for fjc_tile_lp and fjc_top_lp on their listed rows only, every figure
+equal to the committed record; the own scripts ended with the one listed miss (lp_margins), and
+``make handoff`` then passed in the same clone (record release-1.5). A clean clone of the same
+commit passed CI in 21.0 minutes.
+

@@ -21,11 +21,10 @@ Figures are from the whole sign-off runs of release 1.0's tile and top (tile-r05
 e6b601c; top-r06, layout commit 90b4f05), of the grade's tile (fast-r01, stage scripts of commit
 b2c21ee), and of release 1.5's three tops, laid out and signed off with `--record` from the
 sources of commit a820c42 (runs eco-r02, fast-r02 and long-r03, record `runs/resets-r01.rst`),
-and from the project's own scripts on the same layouts. Release 1.0's and the grade tile's
-figures were confirmed by the clean-clone release runs of 35f7454 and ccbcfb6. Figures through
+and from the project's own scripts on the same layouts. Every figure was confirmed by the
+clean-clone release run of e9c4f5e (record `runs/release-1.5.rst`). Figures through
 the table macros rest on their typical-only view and are estimates (E). Releases are named by
-commit: 1.0 is 0b01354, 1.1 is 35f7454, 1.2 is b482751, 1.3 is ccbcfb6, 1.4 is 2a8273c, and 1.5 is the
-commit that its release record names. The figures of releases 1.1, 1.3 and 1.4 are in their release notes.
+commit: 1.0 is 0b01354, 1.1 is 35f7454, 1.2 is b482751, 1.3 is ccbcfb6, 1.4 is 2a8273c and 1.5 is e9c4f5e. The figures of releases 1.1, 1.3 and 1.4 are in their release notes.
 
 | Target | Limit | 1.0: fjc_tile / fjc_top, 1.475 GHz | 1.5: block top (fjc_top_eco) | 1.5: grade, fjc_tile_fast / fjc_top_fast, 1.6 GHz | 1.5: fjc_top_long |
 |---|---|---|---|---|---|
@@ -54,9 +53,9 @@ integration notes [doc/integration.rst](doc/integration.rst).
 ## Closed and open
 
 Closed:
-- Release 1.5's three tops and the two tiles that they use pass the whole sign-off (runs
-  eco-r02, fast-r02, long-r03; tiles with the release bars). Release 1.0's top keeps its
-  locked RTL and its sign-off of top-r06.
+- Releases 1.0, 1.3 and 1.5 pass the whole sign-off with the release bars in a clean-clone
+  `make release` of e9c4f5e (record release-1.5): release 1.5's three tops (runs eco-r02,
+  fast-r02, long-r03) and the two tiles that they use. Release 1.0's top keeps its locked RTL.
 - The four reset faults are mended in every later top, each with a bench test or, for the
   macros' write enable, the crossing report, that fails before the mend (record resets-r01).
 - Scan capture pulses one clock at a time, as the shift-mode constraints assume; the
@@ -78,8 +77,6 @@ Open:
 - A core reset of one edge under `test_mode` can leave a stale table row that sets SAT_SEEN (EC-8).
 - A mutant of the APB error flag outside the access phase survives in the control-logic draws;
   APB3 gives PSLVERR no meaning there, so no test can see it.
-- Release 1.5's figures come from runs in a working checkout; no clean-clone release run of it
-  had ended at this commit.
 
 ## Building and testing
 
