@@ -684,9 +684,12 @@ Findings of the release 1.2 review
        change, so the check had nothing to judge, and three rows stood in
        the pending list marked as faults of the command.
      - low
-     - The frozen table and its goals are out of the configuration, with
-       the three rows. The own checks lp_top_frozen and lp_top_netlist stay
-       the evidence that the top is release 1.1's.
+     - The frozen table and its goals were taken out of the configuration,
+       with the three rows. Since the top gained hold buffers in front of
+       some tile pins (plan, section Hold at release 1.2's top inputs), the
+       frozen table is back with the block top's layout as its start. It
+       holds ports, pins, pin order, outline, clock tree, logic and
+       placement to that start.
      - Whole sign-off of fjc_top_lp
      - fixed
    * - RV-2

@@ -1317,15 +1317,15 @@ The clock leaves change masters in the tree, which the clock tree keep
 may count. If it does, run lp-r02 lists the leaves under its exceptions
 with their reason.
 
-The top of release 1.2 is release 1.1's routed top with the new tile in it.
-Its configuration keeps every part of that layout (cells added, removed,
-resized and moved, and nets rerouted, all 0), reads the new tile's run in
-its levels check, and bounds the block's power at 304.71 mW: release 1.1's
-331.60 mW less sixteen tiles at 16.811 mW, which leaves the top's own
-11.66 mW and the table macros' 50.97 mW (an estimate, from the typical-only
-macro view and the limits' 2 mW a macro), plus sixteen tiles at 15.13 mW.
-The top counts each tile at its own run's figure, so its power goal stands
-or falls with the tile's.
+The top of release 1.2 is the block top's routed layout with the new tile
+in it, and hold buffers in front of the tile pins that the new tile leaves
+short of hold (section Hold at release 1.2's top inputs). Its configuration
+reads the new tile's run in its levels check, and bounds the block's power
+at 305.25 mW: the block top's 332.14 mW (run eco-r02) less sixteen tiles at
+16.811 mW, which leaves the top's own cells and the table macros (63.16 mW,
+an estimate from the typical-only macro view and the limits' 2 mW a macro),
+plus sixteen tiles at 15.13 mW. The top counts each tile at its own run's
+figure, so its power goal stands or falls with the tile's.
 
 Release 1.0 and 1.1 stay as they were: their scripts are unchanged, make
 still rebuilds them, and the release 1.0 checksum check runs before the
@@ -1952,7 +1952,40 @@ top (the registered write port) and 32 to the derivative's. Each changed top
 is laid out again from synthesis by the top's own stage scripts with its
 release's settings. For the block top this replaces release 1.1's ECO in
 metal, whose script stays in the tree and runs at commit b298917. Release
-1.2's top takes the block top's layout as before. Three new testbench runs,
+1.2's top takes the block top's layout too. Three new testbench runs,
 written from the interface, fail on the earlier RTL and pass on the mended
 one, and the crossing report shows ``presetn`` reaching the macros' write
 enables before the mend and not after it.
+
+Hold at release 1.2's top inputs
+================================
+
+Release 1.2's top may give away no timing margin against the block top: in
+flat timing, the worst setup and hold of every run and the tightest class of
+the boundary table must not fall. On release 1.5's layout the block top keeps
+3.3 ps of flat hold at FF in shift mode, on ``adc_data[175]`` into tile 3's
+exchange register, and the recovered tile takes that path 0.16 ps faster.
+Its input buffer drives 0.1 fF less, and the capturing flop's clock arrives
+0.1 ps later. Of the 32 ADC paths into tiles 1 to 3 that have less than 5 ps,
+29 lose up to 0.16 ps in the same way and three gain up to 0.11 ps.
+
+We mend this at the top and leave the recovered tile as it is, since a
+change there would move all sixteen copies and the tile's own sign-off. An
+RVT ``BUFx2`` (about 11 ps at FF and 28 ps at SS, with its wire) goes in
+front of each tile pin whose flat hold on the unchanged layout falls below
+5 ps at FF in either mode.
+The floor lies just below the top's own worst input path (5.2 ps, from
+``apb_pwdata[7]`` into the APB registers), which the two tops share, so once
+the buffers are in, the worst hold of release 1.2's top rests on tile inputs
+at 5 ps or more and on paths that the two tops time alike. The ADC paths into
+the exchange registers have about 175 ps of setup at SS, and keep about 145 ps
+with the buffer.
+
+The stage works on the block top's routed database. Flat timing of that
+layout with the recovered tile lists the pins, one session a mode. Each
+buffer is put in the edge strip below its tile pin, the fill within 2 um of
+it is taken out, and the legalizer moves only the new buffers, with every
+other cell locked. Fill closes the gaps, and only the nets that the buffers
+split are routed again. Sign-off's frozen table takes the block top's layout
+as its start and keeps ports, pins, pin order, outline, clock tree, logic and
+placement.

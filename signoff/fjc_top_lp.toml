@@ -13,9 +13,11 @@ def = "build/fjc_top_lp/final.def"
 gds = "build/fjc_top_lp/final.gds"
 
 # BLOCK TOP LAYOUT
-# The block top's layout (fjc_top_eco) is kept whole, and only the tile's layout and views differ.
-# The frozen check compares a changed layout with its start, so it has nothing to judge here. The
-# own checks lp_top_frozen and lp_top_netlist hold the DEF and netlist to the block top's.
+# The block top's layout (fjc_top_eco) with the recovered tile in it. Hold buffers in front of
+# some tile pins, the fill beside them and the nets that they split are all that may change.
+[frozen]
+start = "build/fjc_top_eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 
 # POWER PLAN
 # The block top's own cells and macros (332.14 mW less sixteen tiles at 16.811 mW, run eco-r02)
