@@ -1,8 +1,8 @@
 # RELEASE 1.2 POWER RECOVERY
 # The recovered tile (fjc_tile_lp) is a stage on the routed tile of release 1.0, as make
 # rebuilds it, and its results stand in build/fjc_tile_lp. Extraction, timing, stream, picture
-# and views are the tile's rules. The top of release 1.2 (fjc_top_lp) is the ECO top's layout
-# as it stands, with the recovered tile's layout and views in it.
+# and views are the tile's rules. The top of release 1.2 (fjc_top_lp) is the block top's layout
+# with the recovered tile's layout and views in it, and hold buffers in front of some tile pins.
 LP_TILE := fjc_tile_lp
 LP_TOP := fjc_top_lp
 POWER_MEASURES := size threshold hold
@@ -79,21 +79,43 @@ build/$(LP_TOP)/eq_final/pass: build/$(LP_TOP)/final.v build/$(ECO_TOP)/1_synth.
 	$(call run_eq,$(LP_TOP),final,$<,build/$(ECO_TOP)/1_synth_stages,scan)
 
 # TOP OF RELEASE 1.2
-# The ECO top's database, netlist, parasitics and chains are taken as they are, since the
-# tile's abstract is unchanged. Only the stream, the views and the timing read the new tile.
+# The block top's routed database with the recovered tile, and a hold buffer in front of each
+# tile pin whose flat hold falls below LP_HOLD_FLOOR. The pins come from flat timing of the
+# block top's layout with the recovered tile at FF, in each mode, and the buffers are an ECO on
+# that database (flow/top/port_hold.tcl). The tile's abstract is unchanged, so the chains are
+# the block top's.
 LP_TILE_VIEWS := build/$(LP_TILE)/views
 lp_tile_views = $(LP_TILE_VIEWS)/fjc_tile.lef \
   $(foreach corner,ss tt ff,$(LP_TILE_VIEWS)/fjc_tile_$(corner).lib $(LP_TILE_VIEWS)/fjc_tile_clock_$(corner).txt)
 lp_tile_done = $(foreach corner,ss tt ff,build/$(LP_TILE)/10_views_$(corner).done)
 $(lp_tile_views): $(lp_tile_done) ;
+tile_views_$(LP_TOP) := $(LP_TILE_VIEWS)
+LP_HOLD_MODES := func shift
 
-build/$(LP_TOP)/9_final.done: build/$(ECO_TOP)/9_final.done
+build/$(LP_TOP)/9_final.key: build/$(ECO_TOP)/9_final.done build/$(ECO_TOP)/final.spef build/$(LP_TILE)/9_final.done \
+  build/$(LP_TILE)/final.spef $(lp_tile_done) FORCE
+	$(call refresh_key,$@,build/$(ECO_TOP)/final.odb build/$(ECO_TOP)/final.v build/$(ECO_TOP)/final.spef \
+	  build/$(ECO_TOP)/scan_chains.tsv build/$(LP_TILE)/final.v build/$(LP_TILE)/final.spef scripts/flat_session.tcl \
+	  scripts/hold_pins.tcl $(foreach mode,$(LP_HOLD_MODES),$(call flat_sdc,fjc_top,$(mode))) flow/top/setup.tcl \
+	  flow/top/port_hold.tcl $(lp_tile_views),floor $(LP_HOLD_FLOOR) ps buffer $(LP_HOLD_BUFFER))
+
+# The timer's sessions take about 10 GB each, so the modes run one after the other.
+build/$(LP_TOP)/9_final.done: build/$(LP_TOP)/9_final.key
 	@mkdir -p $(@D)/logs
-	@for file in final.odb final.def final.v scan_chains.tsv; do cp build/$(ECO_TOP)/$$file $(@D)/$$file; done
+	@for mode in $(LP_HOLD_MODES); do \
+	  echo "hold pins of $(LP_TOP), $$mode"; \
+	  MODE=$$mode CORNER=FF TOP_DIR=build/$(ECO_TOP) TILE_DIR=build/$(LP_TILE) FLAT_DIR=$(@D)/hold_pins SDC_PREFIX=fjc_top \
+	    HOLD_FLOOR=$(LP_HOLD_FLOOR) HOLD_PINS=$(@D)/hold_pins_$$mode.tsv sta -threads 4 -no_init -exit scripts/hold_pins.tcl \
+	    > $(@D)/logs/9_hold_pins_$$mode.log 2>&1 || { grep -E '^(FLAT TIMING|HOLD PINS)' $(@D)/logs/9_hold_pins_$$mode.log; exit 1; }; \
+	  grep -q "^HOLD PINS $${mode}_ff: " $(@D)/logs/9_hold_pins_$$mode.log || { tail -5 $(@D)/logs/9_hold_pins_$$mode.log; exit 1; }; \
+	done
+	@echo "layout port_hold of $(LP_TOP)"
+	@RESULTS_DIR=$(@D) SDC_FILE=$(call layout_sdc,fjc_top) CORNER=FF TILE_VIEWS=$(LP_TILE_VIEWS) \
+	  HOLD_START=build/$(ECO_TOP)/final.odb HOLD_PINS="$(foreach mode,$(LP_HOLD_MODES),$(@D)/hold_pins_$(mode).tsv)" \
+	  HOLD_BUFFER=$(LP_HOLD_BUFFER) $(LAYOUT) flow/top/port_hold.tcl > $(@D)/logs/9_hold.log 2>&1 \
+	  || { tail -20 $(@D)/logs/9_hold.log; exit 1; }
+	@cp build/$(ECO_TOP)/scan_chains.tsv $(@D)/scan_chains.tsv
 	@touch $@
-
-build/$(LP_TOP)/final.spef: build/$(LP_TOP)/9_final.done build/$(ECO_TOP)/final.spef
-	@cp build/$(ECO_TOP)/final.spef $@
 
 build/$(LP_TOP)/final.gds: build/$(LP_TOP)/final.def build/$(LP_TILE)/final.gds flow/top/stream.py $(lp_tile_views)
 	@echo "stream of $(LP_TOP)"
@@ -146,7 +168,7 @@ build/$(LP_TOP)/reset_x_final/pass: build/$(LP_TOP)/final.v build/$(LP_TILE)/fin
 	  $(reset_x_bench) >> $(@D)/files.f
 	$(call run_reset_x,final netlist of $(LP_TOP))
 
-.NOTINTERMEDIATE: build/$(LP_TOP)/9_final.done build/$(LP_TOP)/reset_x_final/pass build/fjc_tile_rvt/5_place.key \
+.NOTINTERMEDIATE: build/$(LP_TOP)/9_final.key build/$(LP_TOP)/9_final.done build/$(LP_TOP)/reset_x_final/pass build/fjc_tile_rvt/5_place.key \
   build/fjc_tile_rvt/5_place.odb
 .PHONY: fjc_tile_lp-scan-sim fjc_top_lp-scan-sim reset-x-final-lp
 fjc_tile_lp-scan-sim: build/$(LP_TILE)/scan_shift/pass
