@@ -190,7 +190,8 @@ Leakage is 1.05 mW of the top's figure and 0.02 mW of a tile's, at TT. The
 slow and fast corners' power was not run.
 
 Release 1.2 recovers power in the tile only (run lp-r01), and its top is
-the block top's layout with that tile:
+the block top's layout with that tile and 32 hold buffers in front of ADC
+tile pins (run lp-r04):
 
 .. list-table::
    :header-rows: 1
@@ -204,9 +205,8 @@ the block top's layout with that tile:
      - run lp-r01, against 16.81 mW in release 1.0 and the goal of 15.13 mW
    * - Whole block as sign-off counts it
      - 322.8 mW
-     - sign-off of release 1.2's top on release 1.5's block top layout
-       (record resets-r01): the block top's figure less sixteen times
-       0.58 mW; an estimate, as above
+     - sign-off of release 1.2's top (run lp-r04): the block top's figure
+       less sixteen times 0.58 mW; an estimate, as above
 
 APB
 ===

@@ -35,6 +35,7 @@ long-r02    2026-12-25  fjc_top   sign-off (1.4)   33.9      0.0       4.4      
 eco-r02     2026-12-26  fjc_top   sign-off (1.5)   34.9      0.0       5.1       0           0      1888.7 um2
 fast-r02    2026-12-26  fjc_top   sign-off (1.5)   14.5      0.0       3.1       0           0      1837.2 um2
 long-r03    2026-12-26  fjc_top   sign-off (1.5)   31.2      0.0       6.9       0           0      1942.9 um2
+lp-r04      2026-12-26  fjc_top   sign-off (1.2)   34.9      0.0       5.1       0           0      1891.0 um2
 ==========  ==========  ========  ===============  ========  ========  ========  ==========  =====  ==========
 
 - tile-p01: placed with ideal clocks. The scan chains were not stitched yet.
@@ -125,6 +126,10 @@ checkout's (record release-1.3).
   release 1.1's ECO, and the grade's top and the derivative laid out again, each with its
   release's settings. SIGNOFF PASS with --record for all three; release 1.2's top on the block
   top's layout fails its own margin check by 0.2 ps of flat hold (record resets-r01).
+- lp-r04: release 1.2's top, the block top's layout with an ECO of 32 hold buffers in front of
+  the ADC tile pins under 5 ps of flat hold. The margin check passes (flat hold 5.1 ps against
+  3.3 ps); SIGNOFF OPEN with --record on the listed rows only, the frozen check against the block
+  top's layout passed (record lp-r04).
 
 Release 1.4 (commit 2a8273c): a clean clone ran ``make release`` in one piece in 144 minutes,
 SIGNOFF PASS with the release bars for fjc_tile, fjc_top, fjc_top_eco, fjc_tile_fast, fjc_top_fast

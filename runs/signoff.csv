@@ -122,7 +122,7 @@ fjc_top_lp,bench_cycles,6632
 fjc_top_lp,bench_samples_per_cycle,48
 fjc_top_lp,bench_workload_end_ns,4485
 fjc_top_lp,bench_workload_start_ns,3241.5
-fjc_top_lp,cell_area_um2,1888.71
+fjc_top_lp,cell_area_um2,1891.04
 fjc_top_lp,core_area_um2,71865
 fjc_top_lp,die_area_um2,72160.7
 fjc_top_lp,excepted_endpoints,560
@@ -130,8 +130,8 @@ fjc_top_lp,exceptions,19
 fjc_top_lp,hold_slack_ns,0.0051
 fjc_top_lp,max_delays_ns,10.6779
 fjc_top_lp,period_ns,0.6779
-fjc_top_lp,power_mw,322.8
+fjc_top_lp,power_mw,322.814
 fjc_top_lp,setup_slack_ns,0.034913
 fjc_top_lp,synth_cells,7487
 fjc_top_lp,timed_endpoints,28211
-fjc_top_lp,wire_length_um,98465.9
+fjc_top_lp,wire_length_um,98469
