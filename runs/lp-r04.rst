@@ -106,3 +106,32 @@ check now judges the difference. The budgets table of release 1.2
 
 The other levels' sign-offs were not run again for this record, since the
 change touches none of their inputs.
+
+Clean-clone release run
+-----------------------
+
+A clean clone of commit c19fd25, with an empty build folder, ran ``make
+release SIGNOFF_CORES=8`` in 145 minutes (the first 27 of them beside a CI
+run of the same commit) and exited 0, its hand-off step included:
+
+- ``fjc_tile``, ``fjc_top``, ``fjc_top_eco``, ``fjc_tile_fast``,
+  ``fjc_top_fast`` and ``fjc_top_long``: SIGNOFF PASS with the release bars.
+- ``fjc_tile_lp``: SIGNOFF OPEN, open: goals. ``fjc_top_lp``: SIGNOFF OPEN,
+  28 checks passed, open: levels and goals. Both are the listed rows.
+- Each run's record check passed, and all 136 figures of the eight reports
+  equal ``runs/signoff.csv`` to its six digits.
+- All 37 keyed own checks passed, ``lp_margins`` among them ("ok worst
+  hold_slack: 5.1 ps (shift_ff) against 3.3 ps (shift_ff)"), and so did the
+  unkeyed own scripts (flat timing, boundary tables, scan shift, four-state
+  reset, equivalence, pin orders).
+- The hand-off held releases 1.0 to 1.3 to their checksum lists. Its
+  ``fjc_top_lp/CHANGES.txt`` lists the GDS, netlist, SPEF and the three
+  Liberty views as changed against the block top, and the abstract, the
+  constraints and the pin order as unchanged.
+
+The clone's DEF, netlist and GDS of ``fjc_top_lp`` equal the working
+checkout's; the SPEF differs only in its date line. The lock check had
+nothing to compare in the clone, which has no locked copy beside it; it passed
+in the working checkout's sign-off of lp-r04. The CI run of c19fd25 with an
+empty HOME passed ``.ci/run`` in 26.9 minutes, about five more than release
+1.5's, most of them the new stage's two flat timing sessions.

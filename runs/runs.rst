@@ -144,3 +144,8 @@ equal to the committed record; the own scripts ended with the one listed miss (l
 ``make handoff`` then passed in the same clone (record release-1.5). A clean clone of the same
 commit passed CI in 21.0 minutes.
 
+Release 1.2's top with hold buffers (commit c19fd25): a clean clone ran ``make release`` in 145
+minutes and exited 0 with its hand-off, SIGNOFF PASS with the release bars for the six signed-off
+levels, SIGNOFF OPEN for fjc_tile_lp and fjc_top_lp on their listed rows only, all 136 figures
+equal to the committed record, and all 37 keyed own checks passed (record lp-r04). A clean clone
+of the same commit passed CI in 26.9 minutes.

@@ -22,7 +22,7 @@ e6b601c; top-r06, layout commit 90b4f05), of the grade's tile (fast-r01, stage s
 b2c21ee), and of release 1.5's three tops, laid out and signed off with `--record` from the
 sources of commit a820c42 (runs eco-r02, fast-r02 and long-r03, record `runs/resets-r01.rst`),
 and from the project's own scripts on the same layouts. Every figure was confirmed by the
-clean-clone release run of e9c4f5e (record `runs/release-1.5.rst`). Figures through
+clean-clone release runs of e9c4f5e and c19fd25 (records `runs/release-1.5.rst`, `runs/lp-r04.rst`). Figures through
 the table macros rest on their typical-only view and are estimates (E). Releases are named by
 commit: 1.0 is 0b01354, 1.1 is 35f7454, 1.2 is b482751, 1.3 is ccbcfb6, 1.4 is 2a8273c and 1.5 is e9c4f5e. The figures of releases 1.1, 1.3 and 1.4 are in their release notes.
 
@@ -55,9 +55,9 @@ integration notes [doc/integration.rst](doc/integration.rst).
 
 Closed:
 - Releases 1.0, 1.3 and 1.5 pass the whole sign-off with the release bars in a clean-clone
-  `make release` of e9c4f5e (record release-1.5): release 1.5's three tops (runs eco-r02,
-  fast-r02, long-r03) and the two tiles that they use. Release 1.0's top keeps its locked RTL.
-  That run stopped on release 1.2's margin check before its hand-off step, which then passed alone.
+  `make release` of c19fd25, which completed with its hand-off (record lp-r04): release 1.5's
+  three tops (runs eco-r02, fast-r02, long-r03) and the two tiles that they use. Release 1.0's
+  top keeps its locked RTL.
 - The four reset faults are mended in every later top, each with a bench test or, for the
   macros' write enable, the crossing report, that fails before the mend (record resets-r01).
 - Scan capture pulses one clock at a time, as the shift-mode constraints assume; the
